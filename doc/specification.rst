@@ -1,0 +1,843 @@
+..  ----------------------------------------------------------------------------
+..  specification.rst : Yatton-IDCT tile specification
+..  ----------------------------------------------------------------------------
+
+=================================
+Yatton-IDCT tile specification
+=================================
+
+1. Design
+=========
+
+Yatton-IDCT is a JPEG XL VarDCT reconstruction tile. It takes the quantized
+coefficients of one varblock at a time from the entropy decoder, dequantizes
+them, applies chroma-from-luma, runs the inverse DCT of the block's strategy
+as row and column passes, and delivers 16-bit linear RGB pixels. When a frame
+enables restoration filters the XYB to RGB converter is bypassed and the tile
+delivers XYB samples for the filter block that follows it.
+
+The tile is one flat level, ``yatton_idct``. It is built on the ASAP7 kit with
+a seven-layer metal stack (M1 to M7). The core clock ``core_clk`` runs at
+1.06 GHz (0.943 ns) at the slow corner (SS, 0.63 V, 100 C). The configuration
+port runs on ``apb_pclk`` at 100 MHz, asynchronous to the core clock.
+
+The tile contains the units below, in data-flow order. The cell counts are
+planning figures at ``LANES`` = 4; measured counts are in the run records.
+
+.. table:: Units
+
+   ====================  =======================================  ==========================================
+   Module                Instance                                 Function
+   ====================  =======================================  ==========================================
+   ``coef_input``        ``u_coef_input``                         skid buffer, beat decode, header capture
+   ``dequantizer``       ``u_dequantizer``                        bias adjustment, weight and multiplier
+                                                                  scaling, weight store W0 to W6
+   ``chroma_from_luma``  ``u_chroma_from_luma``                   luma store L0 to L3, X and B correction
+   ``block_scheduler``   ``u_block_scheduler``                    phases, task groups, half allocation
+   ``butterfly_unit``    ``u_butterfly_unit``                     lane controller, ``LANES`` x
+                                                                  ``butterfly_lane``, output collectors
+   ``transpose_store``   ``u_transpose_store``                    banks T0 to T3, crossbar, arbitration
+   ``pixel_store``       ``u_pixel_store``                        banks P0 to P3
+   ``xyb_converter``     ``u_xyb_converter``                      XYB to linear RGB, bypass, output skid
+   ``apb_registers``     ``u_apb_registers``                      APB4 slave, handshake, register file
+   ====================  =======================================  ==========================================
+
+Wrappers hide every kit cell. ``sram_2048x39`` and ``sram_256x128`` wrap the
+kit's ``fakeram7_2048x39`` and ``fakeram_256x128`` (instance ``u_macro``),
+``clock_gate`` wraps the integrated clock gate and ``synchronizer`` is a
+two-flop synchronizer. The package ``yatton_idct_pkg`` holds every shared
+constant and type. The weight table map is the generated package
+``weight_map_pkg``.
+
+``LANES`` is a parameter of ``yatton_idct_pkg``. The cycle model covers every
+value from 2 to 8. The RTL is built at ``LANES`` = 4, because the lanes work
+as one group of four on whole store words (section 7.2). An elaboration check
+rejects any other value.
+
+2. Interfaces
+=============
+
+2.1 Ports
+---------
+
+The ports are listed below. doc/interface.rst gives the full behaviour at
+each port. Every port is registered at the boundary, so no path runs
+combinationally from one port to another.
+
+.. table:: Ports
+
+   ===============  =====  ====  ============  ========================================
+   Port             Dir    Bits  Clock         Function
+   ===============  =====  ====  ============  ========================================
+   ``core_clk``     in     1     --            core clock
+   ``core_rst_n``   in     1     async         core reset, active low
+   ``coef_valid``   in     1     ``core_clk``  coefficient beat valid
+   ``coef_ready``   out    1     ``core_clk``  coefficient beat accepted
+   ``coef_data``    in     64    ``core_clk``  coefficient or header beat
+   ``pix_valid``    out    1     ``core_clk``  pixel valid
+   ``pix_ready``    in     1     ``core_clk``  pixel accepted
+   ``pix_data``     out    48    ``core_clk``  three 16-bit samples
+   ``pix_last``     out    1     ``core_clk``  last pixel of a varblock
+   ``apb_pclk``     in     1     --            APB clock
+   ``apb_presetn``  in     1     async         APB reset, active low
+   ``apb_psel``     in     1     ``apb_pclk``  APB4 select
+   ``apb_penable``  in     1     ``apb_pclk``  APB4 enable
+   ``apb_pwrite``   in     1     ``apb_pclk``  APB4 write
+   ``apb_paddr``    in     16    ``apb_pclk``  APB4 byte address
+   ``apb_pwdata``   in     32    ``apb_pclk``  APB4 write data
+   ``apb_pstrb``    in     4     ``apb_pclk``  APB4 write strobes
+   ``apb_pprot``    in     3     ``apb_pclk``  APB4 protection (ignored)
+   ``apb_prdata``   out    32    ``apb_pclk``  APB4 read data
+   ``apb_pready``   out    1     ``apb_pclk``  APB4 ready
+   ``apb_pslverr``  out    1     ``apb_pclk``  APB4 error
+   ``scan_en``      in     1     both          scan shift enable
+   ``scan_in``      in     17    both          scan chain inputs
+   ``scan_out``     out    17    both          scan chain outputs (tied low in RTL)
+   ===============  =====  ====  ============  ========================================
+
+2.2 Coefficient beats
+---------------------
+
+A beat is 64 bits. Bits 63 to 60 hold the beat type.
+
+.. table:: Beat types
+
+   ======  ================  =============================================
+   Type    Beat              Fields
+   ======  ================  =============================================
+   0x0     coefficients      [15:0] coefficient at column u,
+                             [31:16] coefficient at column u + 1,
+                             [59:32] zero
+   0x1     frame header      [0] restoration filters enabled (bypass),
+                             [59:1] zero
+   0x2     varblock header   [59:55] strategy, [54:39] multiplier,
+                             [38:27] X factor, [26:15] B factor,
+                             [14:0] tag
+   other   reserved          discarded, flags ``ERROR.BEAT``
+   ======  ================  =============================================
+
+The strategy codes are the standard's AC strategy numbers (ISO/IEC 18181-1,
+section on AC strategies). The multiplier ``qmul`` is unsigned with 12
+fraction bits (Q4.12). The factors ``fx`` and ``fb`` are signed with 10
+fraction bits (Q2.10). The tag is not used by the data path. The tile keeps
+the tag of the last varblock that raised an error in ``ERROR_TAG``.
+
+A varblock header is followed by the block's three channels in the order Y,
+X, B. Each channel is an H x W array of coefficients, where H is the number
+of rows (vertical frequency v) and W the number of columns (horizontal
+frequency u), sent in raster order with u fastest, two coefficients per beat.
+The arrays are in natural orientation. Where the standard stores a
+rectangular block transposed, the decoder delivers it in natural orientation.
+A varblock therefore has exactly 3·W·H/2 coefficient beats.
+
+The top-left (H/8) x (W/8) coefficients of each channel (the lowest
+frequencies) arrive already reconstructed by the decoder's LF stage. They are
+signed 16-bit values with 12 fraction bits in the tile's coefficient scaling
+(section 3.1), and bypass dequantization and chroma-from-luma. For the
+strategies held in an 8 x 8 varblock this is position (0, 0) alone.
+
+2.3 Strategies
+--------------
+
+The strategies in scope are listed below. A header with any other code
+(IDENTITY = 1, AFV0 to AFV3 = 14 to 17, strategies above 64 x 64 = 21 to 26,
+and the undefined codes 27 to 31) flags ``ERROR.STRATEGY``, and the
+coefficient beats that follow it are discarded up to the next header.
+
+.. table:: Strategies in scope
+
+   ====  ==============  ====  ====  =====  ======================  ===========
+   Code  Name            H     W     Class  Structure               Weights
+   ====  ==============  ====  ====  =====  ======================  ===========
+   0     DCT8            8     8     0      DCT                     8 x 8
+   2     DCT2X2          8     8     1      three Haar steps        8 x 8
+   3     DCT4X4          8     8     2      four 4 x 4, DC step     8 x 8
+   4     DCT16X16        16    16    5      DCT                     16 x 16
+   5     DCT32X32        32    32    8      DCT                     32 x 32
+   6     DCT16X8         16    8     4      DCT                     8 x 16, T
+   7     DCT8X16         8     16    4      DCT                     8 x 16
+   8     DCT32X8         32    8     6      DCT                     8 x 32, T
+   9     DCT8X32         8     32    6      DCT                     8 x 32
+   10    DCT32X16        32    16    7      DCT                     16 x 32, T
+   11    DCT16X32        16    32    7      DCT                     16 x 32
+   12    DCT4X8          8     8     3      two 4 x 8, DC step      8 x 8
+   13    DCT8X4          8     8     3      two 8 x 4, DC step      8 x 8, T
+   18    DCT64X64        64    64    10     DCT                     64 x 64
+   19    DCT64X32        64    32    9      DCT                     32 x 64, T
+   20    DCT32X64        32    64    9      DCT                     32 x 64
+   ====  ==============  ====  ====  =====  ======================  ===========
+
+A weight table has a rows and b columns with a <= b. T marks a tall block,
+which reads its table transposed (section 4.1).
+
+2.4 Pixels
+----------
+
+``pix_data`` carries three 16-bit samples: [15:0] R (Y in bypass), [31:16] G
+(X in bypass) and [47:32] B. In RGB each sample is unsigned linear light,
+65535 for 1.0. In bypass Y and B are signed with 14 fraction bits and X is
+signed with 16 fraction bits (section 3.4).
+
+Pixels leave in varblock order. Within a varblock they leave in strips four
+columns wide, strips from left to right, rows from top to bottom within a
+strip, and left to right within a row. ``pix_last`` is high on the last pixel
+of each varblock. The order does not depend on ``LANES``.
+
+3. Arithmetic
+=============
+
+Every value is two's complement unless it is called unsigned. Two operators
+are used throughout:
+
+- rnd(x, s) = (x + 2^(s-1)) >> s, with an arithmetic shift, so halves round
+  towards plus infinity.
+- satN(x) clamps x to [-2^(N-1), 2^(N-1) - 1].
+
+A sample is 24 bits with 16 fraction bits (Q8.16, range -128 to +128).
+
+3.1 Dequantization
+------------------
+
+For a quantized coefficient q at position (v, u) of channel c, with weight w
+(unsigned 19 bits, 18 fraction bits) and the block's multiplier qmul:
+
+.. table:: Bias adjustment, adj(q) with 8 fraction bits
+
+   ===============  ===============================================
+   Case             adj(q)
+   ===============  ===============================================
+   q = 0            0
+   abs(q) = 1       sign(q) · B1[c]
+   abs(q) >= 2      q · 256 - sign(q) · floor((74 + m) / (2 · m)),
+                    m = abs(q)
+   ===============  ===============================================
+
+B1 is 242 for X, 238 for Y and 243 for B, which is round(256 · bias) for the
+standard's default quantization biases (ISO/IEC 18181-1, section on
+dequantization): 0.94535, 0.92995 and 0.95006. The term for abs(q) >= 2 is the
+standard's default bias numerator 0.145 at 8 fraction bits (37/256) divided by
+abs(q) and rounded. It is zero for abs(q) >= 75. adj(q) fits in 24 bits.
+
+The dequantized coefficient is
+
+  p1 = rnd(adj(q) · w, 10)
+
+  D = sat24(rnd(p1 · qmul, 12))
+
+For a lowest-frequency position, D = LLF value · 16 (sign-extended), with no
+rounding.
+
+The weights include the normalization of the inverse transform (section
+3.3): software loads w = omega(v, u) · s(v) · s(u) · 2^18, rounded, where
+omega is the standard's dequantization weight and s(0) = 1, s(k) = sqrt(2)
+for k > 0 in the frequency index of the transform that the coefficient feeds.
+For DCT4X4 and DCT2X2 and the DC positions of DCT4X8 and DCT8X4, sections
+3.3.3 to 3.3.5 state the frequency that each position feeds. The LLF values
+that the decoder sends carry the same factors.
+
+3.2 Chroma from luma
+--------------------
+
+For the X and B channels, at every position that is not a lowest-frequency
+position,
+
+  D'(X) = sat24(D(X) + rnd(fx · D(Y), 10))
+
+  D'(B) = sat24(D(B) + rnd(fb · D(Y), 10))
+
+where D(Y) is the dequantized Y coefficient at the same (v, u), read back from
+the luma store. Y and the lowest-frequency positions pass unchanged.
+
+3.3 Inverse transform
+---------------------
+
+3.3.1 One-dimensional transform
+...............................
+
+The tile computes C_N(X)_n = sum over k of X_k · cos(pi · (2n + 1) · k / (2N)),
+for n = 0 to N - 1, with every term weighted 1. Together with the factors s(k)
+folded into the weights this is the standard's inverse DCT, in which the DC
+coefficient is the mean of the block.
+
+C_N is computed by recursive radix-2 decomposition:
+
+- G_j = X_(2j) and H_j = X_(2j+1) + X_(2j-1), with X_(-1) = 0, for j = 0 to
+  N/2 - 1 (the pre-additions).
+- g = C_(N/2)(G) and h = C_(N/2)(H).
+- x_j = g_j + m_j · h_j and x_(N-1-j) = g_j - m_j · h_j, with
+  m_j = 1 / (2 · cos(pi · (2j + 1) / (2N))) (the butterflies).
+
+C_1 is the identity.
+
+3.3.2 Fixed-point schedule
+..........................
+
+The transform is computed in an order that every implementation must follow
+exactly, because rounding depends on it.
+
+Positions. The lane stores the input X_k of a transform at physical index
+k. Computation uses logical positions: logical position p lies at physical
+index bitrev(p), where bitrev reverses the log2(N) bits of p. Element j of
+the input of a sub-transform of size n at base b lies at logical position
+b + bitrev(j) in log2(n) bits. The even part of that sub-transform is the
+sub-transform of size n/2 at base b, and its odd part the one at base b + n/2.
+
+Pre-additions. The pre-additions run level by level from n = N down to
+n = 4. At each level, for each sub-transform and for j from n/2 - 1 down to
+1, element j of its odd part becomes the sum of itself and element j - 1 of
+the odd part, where element j - 1 has not yet been changed at this level.
+Sums are sat24.
+
+Butterflies. The levels run from n = 2 up to n = N. At level n, for each
+sub-block at base b and each j from 0 to n/2 - 1, the butterfly reads
+g = S[b + gray(j)] and h = S[b + n/2 + gray(j)], where S is indexed by
+logical position, gray(j) = j xor (j >> 1) within log2(n/2) bits, and writes
+
+  t = rnd(h · M[n][j], 13)
+
+  S[b + gray(j)] = sat24(g + t)
+
+  S[b + n/2 + gray(j)] = sat24(g - t)
+
+with M[n][j] = round(m_j · 2^13) as an unsigned 18-bit constant of 13
+fraction bits for transform size n. t is kept at full width (29 bits). After
+level N, output n of the transform is S[gray(n)] in log2(N) bits. For the
+first level (n = 2) gray(j) has no bits and the butterfly reads S[b] and
+S[b + 1].
+
+The constants M[n][j] are computed by the model, written in the generated
+package, and listed in the model's output.
+
+3.3.3 Segmented transforms
+..........................
+
+A row or column of N samples can hold N/Nseg independent transforms of Nseg
+points (a segmented transform). Each segment is computed as above on its own
+Nseg samples, bit reversal and Gray code applying to the low log2(Nseg) bits
+only. DCT4X4 uses Nseg = 4 in both passes. DCT4X8 uses Nseg = 4 in the column
+pass and DCT8X4 in the row pass. Every other strategy uses Nseg = N.
+
+3.3.4 DCT4X4 and the DC step
+............................
+
+A DCT4X4 block holds four 4 x 4 sub-blocks. Coefficient (r, c) belongs to
+sub-block (y, x) = (r mod 2, c mod 2) at frequency (iy, ix) =
+(r div 2, c div 2), as in the standard's DCT4X4 definition (ISO/IEC 18181-1,
+section on AC strategies). The tile stores it at row 4·y + iy and column
+4·x + ix, so each sub-block lies where its pixels will be. The four positions
+(0, 0), (0, 1), (1, 0) and (1, 1) hold c00, c01, c10 and c11, and are
+replaced before the row pass by the DC of each sub-block:
+
+  DC(y, x) = c00 + (-1)^x · c01 + (-1)^y · c10 + (-1)^(x+y) · c11
+
+stored at (4y, 4x), with sat24. A position (r, c) with r, c >= 2 or mixed
+feeds frequency (iy, ix) of its sub-block. The four DC inputs feed frequency
+(0, 0).
+
+3.3.5 DCT4X8 and DCT8X4
+.......................
+
+DCT4X8 holds two sub-blocks of 4 rows by 8 columns, one above the other.
+Coefficient (r, c) belongs to sub-block y = r mod 2 at frequency
+(r div 2, c) and is stored at row 4·y + r div 2, column c. The DC of the two
+sub-blocks is DC(0) = c(0,0) + c(1,0) and DC(1) = c(0,0) - c(1,0), stored at
+(0, 0) and (4, 0). DCT8X4 is the transpose: two sub-blocks of 8 rows by 4
+columns side by side, coefficient (r, c) in sub-block x = c mod 2 at
+frequency (r, c div 2), stored at row r, column 4·x + c div 2, with
+DC(x) = c(0,0) + (-1)^x · c(0,1) at (0, 4x).
+
+3.3.6 DCT2X2
+............
+
+DCT2X2 is three dependent Haar steps at S = 2, 4 and 8 on the 8 x 8 array A,
+as the standard defines them. Step S works on the top-left S x S region, in
+place, and leaves the rest unchanged: for y, x < S/2, with c00 = A(y, x),
+c01 = A(y, x + S/2), c10 = A(y + S/2, x) and c11 = A(y + S/2, x + S/2),
+
+  A(2y, 2x) = c00 + c01 + c10 + c11
+
+  A(2y, 2x + 1) = c00 - c01 + c10 - c11
+
+  A(2y + 1, 2x) = c00 + c01 - c10 - c11
+
+  A(2y + 1, 2x + 1) = c00 - c01 - c10 + c11
+
+The tile runs each step as a row pass and a column pass of two-point Haar
+butterflies: in a row r < S, for x < S/2, the pair A(r, x), A(r, x + S/2)
+becomes A(r, 2x) = sum and A(r, 2x + 1) = difference (sat24 each). The column
+pass does the same down each column c < S. Positions outside the S x S
+region pass unchanged. After the step at S = 8 the array holds the pixels.
+Every coefficient of a DCT2X2 block feeds weight factor 1 (s = 1).
+
+3.3.7 Two-dimensional order
+...........................
+
+The row pass transforms each row along u. The column pass then transforms
+each column along v. Row results are written back as samples (sat24, no
+rounding). Column results are pixels.
+
+3.4 Pixel formats
+-----------------
+
+Column-pass results of Y and B become Y16 = sat16(rnd(S, 2)), signed with 14
+fraction bits. Results of X become X16 = sat16(S), signed with 16 fraction
+bits. The pixel store holds Y16 and X16. B results are written back into the
+transpose store as 24-bit samples, and the converter forms B16 as for Y.
+
+3.5 XYB to linear RGB
+---------------------
+
+With the configuration of the varblock's frame (section 8.3), the converter
+computes, at 16 fraction bits (18 to 24 bits wide),
+
+  gL = Y16 · 4 + X16,  gM = Y16 · 4 - X16,  gS = B16 · 4
+
+  cI = gI + CBRT_BIAS[I]  for I in L, M, S (CBRT_BIAS unsigned, 16 fraction bits)
+
+  qI = rnd(cI · cI, 16)
+
+  mixI = rnd(qI · cI, 16) - BIAS[I]  (BIAS unsigned, 16 fraction bits)
+
+  R = rnd(sum over J of MATRIX[0][J] · mixJ, 14), and G, B alike with rows 1 and 2
+  (MATRIX signed 20 bits, 14 fraction bits)
+
+  out = clamp(value, 0, 65535)
+
+The defaults are the standard's default opsin parameters (ISO/IEC 18181-1,
+section on XYB): CBRT_BIAS = 10221 (cube root of 0.0037930732552754493),
+BIAS = 249 (0.0037930732552754493) and the default inverse opsin absorbance
+matrix at 14 fraction bits. Software folds any intensity scaling into the
+matrix. In bypass the converter sends Y16, X16 and B16 unchanged.
+
+3.6 Conformance tolerance
+-------------------------
+
+The model compares the bit-exact result with a double-precision reference of
+the same equations. The tile is sized so that on the test set every linear
+RGB sample lies within 0.004 of the reference (in units of 1.0) and the root
+mean square error is below 0.001, and every bypass sample within 0.004 of the
+reference in its own units. The model prints the errors that it measures.
+
+4. Memories
+===========
+
+Every macro read output goes into a flop with no logic between, and every
+macro input is driven straight from a flop. A macro's chip enable is high
+only in cycles in which it is read or written. Chip-enable and write-enable
+flops are outside the gated clock groups. The macros have no write mask, so
+every write stores a whole word.
+
+.. table:: Stores
+
+   ===============  ===================  =====  ====================================  ====================
+   Store            Macro                Count  Word                                  Instances
+   ===============  ===================  =====  ====================================  ====================
+   Weight store     ``fakeram7_2048x39`` 7      two 19-bit weights, even parity       W0 to W6
+   Luma store       ``fakeram_256x128``  4      four 24-bit Y coefficients            L0 to L3
+   Transpose store  ``fakeram_256x128``  4      four 24-bit samples                   T0 to T3
+   Pixel store      ``fakeram_256x128``  4      eight 16-bit pixels                   P0 to P3
+   ===============  ===================  =====  ====================================  ====================
+
+4.1 Weight store
+----------------
+
+The store holds one table per class and channel, 33 tables in all (table
+index 3·class + c, c = 0 for X, 1 for Y, 2 for B). Table T of a class has a
+rows and b columns. A wide or square block reads T[v][u]. A tall block reads
+T[u][v]. A word holds T[r][2k] in bits [18:0], T[r][2k + 1] in bits [37:19],
+and bit 38 is the even parity of bits 37 to 0 (the 39 bits hold an even
+number of ones).
+
+The even rows of a table lie in one macro E at base address BE and its odd
+rows in another macro O at base BO. Row r, word k lies in macro E at
+BE + (r/2)·(b/2) + k when r is even, and in macro O at BO + ((r-1)/2)·(b/2) + k
+when r is odd. A wide block's two coefficients (v, u) and (v, u + 1) are one
+word. A tall block's two coefficients read T[u][v] and T[u+1][v], one from
+each macro, in one cycle. The table map (E, BE, O, BO for each table) is
+generated by model/weight_map.py, which checks that every table fits, that no
+two tables overlap and that E and O differ for every table. It writes
+rtl/weight_map_pkg.sv and the table in section 4.1.1.
+
+4.1.1 Table map
+...............
+
+The map is generated (see model/weight_map.py) and listed in the model's
+output.
+
+4.2 Luma store
+--------------
+
+The luma store holds the dequantized Y coefficients of the current varblock.
+Coefficient (v, u) of an H x W block has index i = v·W + u. Word i/4 holds
+indices 4k to 4k + 3 in slots 0 to 3 (slot s at bits [24s+23:24s]); the word
+lies in macro L(i/1024) at address (i/4) mod 256. Bits 127 to 96 are zero.
+
+4.3 Transpose store
+-------------------
+
+The transpose store holds row-pass inputs and results and the B column-pass
+results. Half 0 is {T0, T1} and half 1 is {T2, T3}. A channel of a block with
+W·H <= 2048 uses one half: sample (r, c) lies in bank r mod 2 of the half
+(macro T(2·half + r mod 2)), at address (r div 2)·(W/4) + c div 4, slot
+c mod 4. A DCT64X64 channel uses both halves: sample (r, c) lies in macro
+T(r mod 4) at address (r div 4)·16 + c div 4. Slot s occupies bits
+[24s+23:24s]; bits 127 to 96 are zero.
+
+The coefficients of a channel are written into its half as they arrive, the
+row pass reads each row and writes its results back into the same words, and
+the column pass reads each column. Y and X column results go to the pixel
+store. B column results are written back into the words of the rows that the
+column pass has just read, in the same layout, and the converter reads them
+there.
+
+4.4 Pixel store
+---------------
+
+The pixel store holds the Y16 and X16 pixels of a varblock until its B
+results are converted. Half 0 is {P0, P1} and half 1 is {P2, P3}. Y lies in
+the first macro of a half and X in the second. A word holds two rows a and b
+of one strip (four columns): row a in bits [63:0] and row b in bits
+[127:64], column 4s + i at bits [16i+15:16i] of its row.
+
+For a DCT structure with segments of Nseg rows, column-pass butterfly j of
+segment g of strip s produces rows a = g·Nseg + j and b = g·Nseg + Nseg - 1 - j,
+stored at address s·(H/2) + g·(Nseg/2) + j. For DCT2X2 the final column step
+produces rows a = 2j and b = 2j + 1, stored at address s·4 + j. A DCT64X64
+block uses both halves: address A from 0 to 511 lies in the first half when
+A < 256 and at A - 256 in the second half.
+
+5. Units and pipeline
+=====================
+
+5.1 Coefficient input
+---------------------
+
+``coef_input`` takes beats through a two-entry skid buffer. ``coef_ready`` is
+a flop. It decodes the beat type, captures varblock headers, counts positions
+(channel, v, u), marks lowest-frequency positions, and detects the errors of
+section 9. It issues coefficient pairs into the dequantizer pipeline only
+when the pipeline has room for them, so the pipeline never stalls internally
+(credit flow control). It holds ``coef_ready`` low while the core is in reset,
+while a frame header waits for a configuration copy (section 8.3), during a
+weight access (section 8.4), and while an aborted varblock drains.
+
+5.2 Dequantizer
+---------------
+
+The dequantizer takes two coefficients per cycle. It forms the weight
+address from the strategy's table and the position, reads one or two weight
+macros, registers the read data at once, checks parity, and computes D for
+both coefficients with two pipelined multipliers each (section 3.1). Weight
+accesses from the configuration port use cycles in which the tile is idle
+(section 8.4).
+
+5.3 Chroma from luma
+--------------------
+
+For Y the unit writes D into the luma store, a word for every two pairs.
+For X and B it reads the luma word holding the pair's positions, registers
+it, and applies section 3.2. A varblock's Y is written before its X and B are
+read, and the next varblock's Y arrives only after the current B, so the
+single port never serves both at once.
+
+5.4 Input writer
+----------------
+
+Inside ``transpose_store``, the input writer collects the corrected
+coefficients into words and writes them into the channel's half at the
+positions of section 4.3, remapped for DCT4X4, DCT4X8 and DCT8X4 (section
+3.3). For those strategies it holds the rows that carry the DC inputs until
+the DC step is complete. It reports to the scheduler how many rows of the
+channel are complete. It has the lowest priority at the banks and stalls the
+front end through the credit flow when it is not served.
+
+5.5 Block scheduler
+-------------------
+
+The scheduler tracks up to two channels in flight, each in its own half (a
+DCT64X64 channel takes both halves). A channel runs as a sequence of phases.
+A DCT channel has a row phase and a column phase. A DCT2X2 channel has six
+phases: row and column at S = 2, then at S = 4, then at S = 8. A phase
+consists of task groups. A task group is ``LANES`` one-dimensional transforms
+of one kind and length: ``LANES`` adjacent rows in a row phase, or ``LANES``
+adjacent columns (one strip at ``LANES`` = 4) in a column phase.
+
+A row group of the first phase is ready when its rows are complete in the
+half. A group of any later phase is ready when every group of the previous
+phase has stored its results. A column group of Y or X also needs the
+block's pixel half. The scheduler picks the next group when the current
+group starts to compute, preferring the older channel, and within a channel
+the next group of the current phase.
+
+A half is freed when the last column group of a Y or X channel has stored
+its results, and when the converter has read the last B word of a B channel.
+A pixel half is allocated to a block when its header is captured and freed
+when the converter has read its last word.
+
+5.6 Butterfly unit and lanes
+----------------------------
+
+The lanes run in lock step under one controller. Each lane has a load buffer
+and a working store of 64 samples, each split into two banks by the parity
+of the physical index, so the two reads and the two writes of a butterfly
+always meet different banks.
+
+A task group goes through four steps:
+
+1. Load. The load buffers receive the group's inputs from the transpose
+   store: one word (four samples of one row) for one lane in a row phase, or
+   one sample per lane per bank read in a column phase.
+2. Pre-add. The load buffer's own adder performs the pre-additions of
+   section 3.3.2, one per cycle, while the working store computes the
+   previous group.
+3. Compute. At the group boundary the load buffer is copied into the working
+   store in one cycle. The butterflies of section 3.3.2 then issue one per
+   cycle per lane. A butterfly reads g and h and registers them, multiplies h
+   by the constant in two pipeline stages, and in its fourth cycle adds and
+   subtracts and writes both results. A pending bit per working-store entry
+   (set at issue, cleared at write) holds a butterfly until both operands
+   are written. The add-subtract and the write selection into the working
+   store close in one cycle, because the recursion feeds them straight back.
+4. Store. The butterflies of the last level do not write back. Their results
+   go to the output collector: in a row phase a lane has two complete words
+   after every four butterflies, which are written to the transpose store;
+   in a column phase each butterfly gives two rows of the strip, one pixel
+   word or two transpose words.
+
+A Haar group (DCT2X2) loads the pairs of section 3.3.6 at adjacent logical
+positions, runs one level of butterflies with a constant of 1.0 and
+passes positions outside the S x S region unchanged.
+
+A lane therefore retires one N-point transform every (N/2)·log2(N) cycles in
+steady state, plus the cycles that the pending bits hold (3 for N = 8,
+none from N = 16).
+
+5.7 Transpose store and crossbar
+--------------------------------
+
+Each of T0 to T3 serves one access per cycle. The requests are served in
+this order: lane stores, lane loads, converter reads of B, input writer. A
+load or read that is not served waits. Lane stores are never refused, because
+the scheduler never lets a load into the half that the current group stores
+to in the same cycle (section 5.6).
+
+5.8 Pixel store and converter
+-----------------------------
+
+Y and X column groups write one pixel word per cycle into the block's pixel
+half. The converter reads, for each row of a strip, one pixel word from each
+of Y and X and one B word from the transpose store, and sends four pixels.
+It waits for a strip until the B column group of that strip has stored it.
+The converter computes section 3.5 in a pipeline and delivers one pixel per
+cycle at ``LANES`` = 4 (``LANES``/4 in general, at most one). ``pix_data``,
+``pix_valid`` and ``pix_last`` come from flops behind a two-entry skid
+buffer, and the converter stalls when ``pix_ready`` is low.
+
+6. Throughput
+=============
+
+One varblock of W x H costs 3·((H/LANES)·T(W) + (W/LANES)·T(H)) lane-group
+cycles, where T(N) = (N/2)·log2(N) plus the pending-bit cycles. At
+``LANES`` = 4 this is 0.375·log2(W·H) cycles per pixel without the pending
+cycles: 2.25 for 8 x 8, 3.0 for 16 x 16, 3.75 for 32 x 32 and 4.5 for 64 x 64.
+A DCT64X64 block has no second half, so the next varblock waits until the
+converter has drained its B results, which adds up to 1.0 cycle per pixel.
+The input port needs 1.5 cycles per pixel, and the converter delivers one
+pixel per cycle.
+
+The sustained workload uses the mix below, given as shares of the pixels.
+The cycle model (model/cycle_model.py) computes the cycles per pixel of each
+strategy and of the mix for every ``LANES`` value from 2 to 8. The target is
+at most 4.0 cycles per pixel, counted from the first coefficient beat
+accepted to the last pixel delivered, with ``pix_ready`` high and
+``coef_valid`` never idle.
+
+.. table:: Workload mix
+
+   ==================================  =====
+   Strategies                          Share
+   ==================================  =====
+   DCT2X2, DCT4X4, DCT4X8, DCT8X4      5%
+   DCT8                                30%
+   DCT8X16, DCT16X8                    15%
+   DCT16X16                            20%
+   DCT8X32, DCT32X8, DCT16X32, DCT32X16 10%
+   DCT32X32                            10%
+   DCT32X64, DCT64X32                  5%
+   DCT64X64                            5%
+   ==================================  =====
+
+7. Clocks, resets, modes and test
+=================================
+
+7.1 Clocks
+----------
+
+``core_clk`` has a period of 0.943 ns with 28 ps setup and 8 ps hold
+uncertainty. ``apb_pclk`` has a period of 10 ns with 300 ps setup and 8 ps
+hold uncertainty. The two are asynchronous.
+
+7.2 Resets
+----------
+
+Each reset is asynchronous at its port and enters its domain through a
+two-flop synchronizer. Every control flop then takes a synchronous reset.
+Data flops (store words, pipeline data, the handshake's address and data
+registers) have no reset. Every clock gate's enable includes the synchronized
+reset of its domain, so the flops behind a gate see the reset.
+
+A core reset alone returns every core unit to idle, drops every varblock in
+flight, its pixels included, and clears the configuration copies to their
+defaults and the error bits. It leaves the weight store contents as they
+were. An APB transfer that targets the core while the core is in reset
+completes at once with ``apb_pslverr`` high. ``coef_ready`` and ``pix_valid``
+are low during a core reset and in the first cycle after it.
+
+An APB reset alone returns the APB side to idle. The core keeps running,
+delivers pixels and keeps its registers. A transfer that the reset cut short
+may or may not have taken effect in the core. After its reset the APB side
+raises a new request only once it sees the acknowledge low.
+
+7.3 Configuration port crossing
+-------------------------------
+
+APB accesses reach the core through a four-phase request and acknowledge
+handshake. The APB side captures the address, write data and direction into
+registers without reset, then raises ``request``. The core synchronizes
+``request``, copies address and data when it first sees it, performs the
+access, places read data into a register without reset, and raises
+``acknowledge``. The APB side synchronizes ``acknowledge``, completes the
+transfer with the read data and ``apb_pslverr``, and drops ``request``. The
+core drops ``acknowledge`` when it sees ``request`` low. The carried
+registers change only while no request is open. The core drops a request
+that falls before it has acted on it. A synchronized copy of the core's reset
+state lets the APB side complete transfers with an error while the core is in
+reset.
+
+7.4 Modes
+---------
+
+In ``func`` both clocks run at their periods and ``scan_en`` is low. In
+``shift`` ``scan_en`` is high and both clocks run at 10 ns.
+
+7.5 Scan and clock gating
+-------------------------
+
+Scan is full scan. Chains 0 to 15 hold the ``core_clk`` flops, balanced in
+length, and chain 16 holds the ``apb_pclk`` flops. Synchronizer stages are
+not scanned. Clock gates sit behind ``clock_gate`` wrappers at each lane,
+each store's port registers and each unit, and ``scan_en`` drives their test
+enable.
+
+8. Configuration
+================
+
+8.1 Register map
+----------------
+
+The registers are listed in doc/interface.rst. All live in the core domain
+behind the handshake of section 7.3.
+
+8.2 Frames
+----------
+
+A frame header sets the bypass flag for the varblocks that follow it. Every
+varblock carries its frame's bypass flag and configuration index through the
+pipeline, so the last pixels of a frame are converted with that frame's
+settings.
+
+8.3 Configuration copies
+------------------------
+
+The converter settings (MATRIX, CBRT_BIAS, BIAS) have a staging copy, written
+by APB, and two active copies, 0 and 1. A write of 1 to ``CONTROL.COMMIT``
+marks the staging copy for commit. At the next frame header with a commit
+marked, the tile copies the staging copy into the active copy that the
+current frame does not use, and the new frame uses it. The frame header
+waits (``coef_ready`` low) while any varblock in flight still uses that copy.
+A frame header without a commit keeps the current copy.
+
+8.4 Weight loading
+------------------
+
+Weights are loaded only while the tile is idle (``STATUS.IDLE``: no varblock
+in flight and no beat in the input). A weight access at any other time
+completes with ``apb_pslverr`` high and has no effect. During a weight access
+``coef_ready`` is low, so a beat that arrives then waits until the access
+ends.
+
+9. Errors
+=========
+
+The errors are listed below. Each sets a sticky bit in ``ERROR`` and stores
+the varblock's tag in ``ERROR_TAG``.
+
+.. table:: Errors
+
+   ============  ==================================================  ===========================================
+   Bit           Cause                                               Action
+   ============  ==================================================  ===========================================
+   ``ABORT``     a header arrives before the varblock is complete    the varblock is aborted
+   ``STRATEGY``  a varblock header names a strategy out of scope     its beats are discarded to the next header
+   ``PARITY``    a weight word read by the dequantizer fails parity  the varblock is delivered as computed
+   ``BEAT``      a reserved beat type, or a coefficient beat with    the beat is discarded
+                 no varblock open
+   ============  ==================================================  ===========================================
+
+An aborted varblock delivers none of its pixels. The input holds
+``coef_ready`` low while the aborted varblock drains: task groups of it that
+were never issued are dropped, groups already issued complete and their
+results are discarded, and its halves and its pixel half are freed only when
+no lane, collector or pipeline stage can still write to them. The header that
+caused the abort is then processed normally.
+
+10. Floorplan and power grid
+============================
+
+10.1 Core size
+--------------
+
+The core area is the macro area plus the synthesized cell area, divided by
+0.56. The macros cover 40,563 um2 (7 x 20.33 um x 166.6 um and
+12 x 16.72 um x 84.0 um). With 9,000 um2 of cells the core is about
+88,500 um2, for example 326 um by 272 um (aspect 1.20). The outline is fixed
+at RTL freeze from the synthesized area then measured.
+
+10.2 Placement of units and macros
+----------------------------------
+
+The floorplan follows the data flow from west to east, as listed below.
+
+.. table:: Floorplan regions
+
+   ==============  =======================  ====================================================
+   Region          Place (um)               Contents
+   ==============  =======================  ====================================================
+   South-west      y 0 to 167, x 0 to 192   W0 to W5 flush with the south edge in three pairs,
+                                            each facing a shared 12 um pin channel, and W6
+                                            facing east into an 8 um channel of its own
+   North-west      y 175 to 272, x 0 to 150 coefficient input at the west pins, dequantizer,
+                                            chroma-from-luma, L0 to L3 flush with the north
+                                            edge in two facing pairs
+   South centre    y 0 to 170, x 192 to 262 T0 to T3 in two stacks of two facing a 30 um
+                                            central channel that holds the crossbar
+   North centre    y 175 to 272,            butterfly lanes, block scheduler, APB registers
+                   x 150 to 262             under the north pins
+   East            x 262 to 326             P0 to P3 in two stacks of two facing a 20 um
+                                            channel, converter and output registers at the
+                                            east pins
+   ==============  =======================  ====================================================
+
+Macros keep orientations that leave their pins on a vertical edge, sit flush
+with the core edge where they meet it, and have a 2 um halo. Channel mouths
+get soft placement blockages.
+
+10.3 Power grid
+---------------
+
+The grid uses M1 and M2 rails, M5 straps that also meet the macros' M4
+supply pins, and M6 and M7 straps, which take at most 30% of the M6 and M7
+tracks. Supply feeds are points on the M7 straps on a 50 um lattice for each
+net, with the VSS lattice offset from the VDD lattice by 25 um in x and y.
+The static drop budget is 3% of the supply on each net, with 2.0 mW for each
+256x128 macro and 2.5 mW for each 2048x39 macro (estimates).
