@@ -126,8 +126,10 @@ A varblock header is followed by the block's three channels in the order Y,
 X, B. Each channel is an H x W array of coefficients, where H is the number
 of rows (vertical frequency v) and W the number of columns (horizontal
 frequency u), sent in raster order with u fastest, two coefficients per beat.
-The arrays are in natural orientation. Where the standard stores a
-rectangular block transposed, the decoder delivers it in natural orientation.
+The arrays are in natural orientation. The standard's decoder holds every
+block whose height is not less than its width, the square blocks and DCT8X4
+included, as the transpose of that array, so the decoder delivers those
+transposed. Wide blocks and DCT4X8 are delivered as held.
 A varblock therefore has exactly 3·W·H/2 coefficient beats.
 
 The top-left (H/8) x (W/8) coefficients of each channel (the lowest
@@ -175,7 +177,7 @@ which reads its table transposed (section 4.1).
 
 ``pix_data`` carries three 16-bit samples: [15:0] R (Y in bypass), [31:16] G
 (X in bypass) and [47:32] B. In RGB each sample is unsigned linear light,
-65535 for 1.0. In bypass Y and B are signed with 14 fraction bits and X is
+65536 times the value, clamped to 0 and 65535. In bypass Y and B are signed with 14 fraction bits and X is
 signed with 16 fraction bits (section 3.4).
 
 Pixels leave in varblock order. Within a varblock they leave in strips four
@@ -193,7 +195,7 @@ are used throughout:
   towards plus infinity.
 - satN(x) clamps x to [-2^(N-1), 2^(N-1) - 1].
 
-A sample is 24 bits with 16 fraction bits (Q8.16, range -128 to +128).
+A sample is 24 bits with 20 fraction bits (Q4.20, range -8 to +8).
 
 3.1 Dequantization
 ------------------
@@ -220,11 +222,11 @@ abs(q) and rounded. It is zero for abs(q) >= 75. adj(q) fits in 24 bits.
 
 The dequantized coefficient is
 
-  p1 = rnd(adj(q) · w, 10)
+  p1 = rnd(adj(q) · w, 6)
 
   D = sat24(rnd(p1 · qmul, 12))
 
-For a lowest-frequency position, D = LLF value · 16 (sign-extended), with no
+For a lowest-frequency position, D = LLF value · 256 (sign-extended), with no
 rounding.
 
 The weights include the normalization of the inverse transform (section
@@ -321,16 +323,17 @@ pass and DCT8X4 in the row pass. Every other strategy uses Nseg = N.
 ............................
 
 A DCT4X4 block holds four 4 x 4 sub-blocks. Coefficient (r, c) belongs to
-sub-block (y, x) = (r mod 2, c mod 2) at frequency (iy, ix) =
-(r div 2, c div 2), as in the standard's DCT4X4 definition (ISO/IEC 18181-1,
-section on AC strategies). The tile stores it at row 4·y + iy and column
+sub-block (y, x) = (c mod 2, r mod 2) at frequency (iy, ix) =
+(r div 2, c div 2), which is the standard's DCT4X4 definition (ISO/IEC
+18181-1, section on AC strategies) in the orientation of section 2.2. The tile stores it at row 4·y + iy and column
 4·x + ix, so each sub-block lies where its pixels will be. The four positions
 (0, 0), (0, 1), (1, 0) and (1, 1) hold c00, c01, c10 and c11, and are
 replaced before the row pass by the DC of each sub-block:
 
   DC(y, x) = c00 + (-1)^x · c01 + (-1)^y · c10 + (-1)^(x+y) · c11
 
-stored at (4y, 4x), with sat24. A position (r, c) with r, c >= 2 or mixed
+stored at (4y, 4x), with sat24. The delivered c01 = (0, 1) therefore feeds the
+DC step from storage position (4, 0), and c10 = (1, 0) from (0, 4). A position (r, c) with r, c >= 2 or mixed
 feeds frequency (iy, ix) of its sub-block. The four DC inputs feed frequency
 (0, 0).
 
@@ -362,6 +365,12 @@ c01 = A(y, x + S/2), c10 = A(y + S/2, x) and c11 = A(y + S/2, x + S/2),
 
   A(2y + 1, 2x + 1) = c00 - c01 - c10 + c11
 
+Because of the orientation of section 2.2, the input writer first transposes
+in place each of the three S/2 x S/2 detail regions of the steps at S = 8
+and S = 4 (rows 0 to S/2 - 1 with columns S/2 to S - 1, rows S/2 to S - 1
+with columns 0 to S/2 - 1, and rows and columns S/2 to S - 1), and the steps
+then run on the result.
+
 The tile runs each step as a row pass and a column pass of two-point Haar
 butterflies: in a row r < S, for x < S/2, the pair A(r, x), A(r, x + S/2)
 becomes A(r, 2x) = sum and A(r, 2x + 1) = difference (sat24 each). The column
@@ -379,9 +388,9 @@ rounding). Column results are pixels.
 3.4 Pixel formats
 -----------------
 
-Column-pass results of Y and B become Y16 = sat16(rnd(S, 2)), signed with 14
-fraction bits. Results of X become X16 = sat16(S), signed with 16 fraction
-bits. The pixel store holds Y16 and X16. B results are written back into the
+Column-pass results of Y and B become Y16 = sat16(rnd(S, 6)), signed with 14
+fraction bits. Results of X become X16 = sat16(rnd(S, 4)), signed with 16
+fraction bits. The pixel store holds Y16 and X16. B results are written back into the
 transpose store as 24-bit samples, and the converter forms B16 as for Y.
 
 3.5 XYB to linear RGB
@@ -461,8 +470,50 @@ rtl/weight_map_pkg.sv and the table in section 4.1.1.
 4.1.1 Table map
 ...............
 
-The map is generated (see model/weight_map.py) and listed in the model's
-output.
+The map below is generated by model/weight_map.py.
+
+.. table:: Weight table map
+
+   =====  =====  =======  =======  ==================  ==  ====  ==  ====
+   Table  Class  Channel  Size     Strategies          E   BE    O   BO
+   =====  =====  =======  =======  ==================  ==  ====  ==  ====
+   0      0      X        8 x 8    DCT8                W5  1760  W6  1760
+   1      0      Y        8 x 8    DCT8                W5  1776  W6  1776
+   2      0      B        8 x 8    DCT8                W0  1792  W1  1792
+   3      1      X        8 x 8    DCT2X2              W2  1792  W3  1792
+   4      1      Y        8 x 8    DCT2X2              W4  1792  W5  1792
+   5      1      B        8 x 8    DCT2X2              W6  1792  W0  1808
+   6      2      X        8 x 8    DCT4X4              W1  1808  W2  1808
+   7      2      Y        8 x 8    DCT4X4              W3  1808  W4  1808
+   8      2      B        8 x 8    DCT4X4              W5  1808  W6  1808
+   9      3      X        8 x 8    DCT4X8, DCT8X4      W0  1824  W1  1824
+   10     3      Y        8 x 8    DCT4X8, DCT8X4      W2  1824  W3  1824
+   11     3      B        8 x 8    DCT4X8, DCT8X4      W4  1824  W5  1824
+   12     4      X        8 x 16   DCT8X16, DCT16X8    W3  1728  W4  1728
+   13     4      Y        8 x 16   DCT8X16, DCT16X8    W5  1728  W6  1728
+   14     4      B        8 x 16   DCT8X16, DCT16X8    W3  1760  W4  1760
+   15     5      X        16 x 16  DCT16X16            W6  1536  W0  1664
+   16     5      Y        16 x 16  DCT16X16            W6  1600  W1  1664
+   17     5      B        16 x 16  DCT16X16            W2  1664  W3  1664
+   18     6      X        8 x 32   DCT8X32, DCT32X8    W4  1664  W5  1664
+   19     6      Y        8 x 32   DCT8X32, DCT32X8    W6  1664  W0  1728
+   20     6      B        8 x 32   DCT8X32, DCT32X8    W1  1728  W2  1728
+   21     7      X        16 x 32  DCT16X32, DCT32X16  W0  1536  W1  1536
+   22     7      Y        16 x 32  DCT16X32, DCT32X16  W2  1536  W3  1536
+   23     7      B        16 x 32  DCT16X32, DCT32X16  W4  1536  W5  1536
+   24     8      X        32 x 32  DCT32X32            W4  1024  W5  1024
+   25     8      Y        32 x 32  DCT32X32            W6  1024  W4  1280
+   26     8      B        32 x 32  DCT32X32            W5  1280  W6  1280
+   27     9      X        32 x 64  DCT32X64, DCT64X32  W6  0     W0  1024
+   28     9      Y        32 x 64  DCT32X64, DCT64X32  W6  512   W1  1024
+   29     9      B        32 x 64  DCT32X64, DCT64X32  W2  1024  W3  1024
+   30     10     X        64 x 64  DCT64X64            W0  0     W1  0
+   31     10     Y        64 x 64  DCT64X64            W2  0     W3  0
+   32     10     B        64 x 64  DCT64X64            W4  0     W5  0
+   =====  =====  =======  =======  ==================  ==  ====  ==  ====
+
+wrote rtl/weight_map_pkg.sv
+
 
 4.2 Luma store
 --------------
