@@ -116,8 +116,8 @@ listed read zero and ignore writes.
                                    [4] WEIGHT
    0x010   ``ERROR_TAG``     RO    [14:0] tag of the last varblock with an error   0
    0x014   ``WEIGHT_ADDR``   RW    [10:0] word, [13:11] macro                      0
-   0x018   ``WEIGHT_DATA0``  RW    [18:0] weight of the even column                0
-   0x01C   ``WEIGHT_DATA1``  RW    [18:0] weight of the odd column                 0
+   0x018   ``WEIGHT_DATA0``  RW    [18:0] weight of the even column                see below
+   0x01C   ``WEIGHT_DATA1``  RW    [18:0] weight of the odd column                 see below
    0x040   ``MATRIX0``       RW    [19:0] signed, 14 fraction bits                 180741
    0x044   ``MATRIX1``       RW    as MATRIX0                                      -161660
    0x048   ``MATRIX2``       RW    as MATRIX0                                      -2697
@@ -159,7 +159,8 @@ A write of ``WEIGHT_DATA1`` stores {parity, ``WEIGHT_DATA1``,
 is followed by word 0 of macro k + 1, and macro 6 word 2047 by macro 0 word
 0). A read of ``WEIGHT_DATA0`` or ``WEIGHT_DATA1`` reads the macro at
 ``WEIGHT_ADDR`` and returns bits [18:0] or [37:19] of the word, without
-incrementing. A weight access with ``WEIGHT_ADDR.macro`` of 7 completes with
+incrementing, so a read returns the macro word, which is undefined until it
+has been written. The write registers reset to zero. A weight access with ``WEIGHT_ADDR.macro`` of 7 completes with
 ``apb_pslverr`` high and no effect.
 
 5. Requests that meet
