@@ -1,0 +1,221 @@
+// -----------------------------------------------------------------------------
+// butterfly_lane.sv : one radix-2 inverse DCT lane
+// -----------------------------------------------------------------------------
+
+module butterfly_lane
+  import yatton_idct_pkg::*;
+  import engine_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset,
+  input  logic                               scan_en,
+  input  logic                               active,
+
+  input  logic [3:0]                         load_valid,
+  input  logic [3:0][3:0]                    load_word,
+  input  logic [3:0][SAMPLE_BITS-1:0]        load_sample,
+
+  input  logic [5:0]                         preadd_target,
+  input  logic [5:0]                         preadd_source,
+  input  logic                               preadd_write,
+  input  logic [5:0]                         preadd_write_target,
+
+  input  logic                               copy,
+
+  input  logic [5:0]                         read_g_index,
+  input  logic [4:0]                         read_h_address,
+  input  logic [butterfly_constants_pkg::CONSTANT_BITS-1:0] constant,
+  input  logic                               write_back,
+  input  logic [5:0]                         write_g_index,
+  input  logic [4:0]                         write_h_address,
+  input  logic                               pass,
+
+  output logic [SAMPLE_BITS-1:0]             result0,
+  output logic [SAMPLE_BITS-1:0]             result1
+);
+
+  localparam int PRODUCT_BITS = SAMPLE_BITS + 10;
+
+  // ---------------------------------------------------------------------------
+  // Lane clock
+  // ---------------------------------------------------------------------------
+
+  logic lane_clk;
+
+  clock_gate u_clock_gate (
+    .clk_in      (clk),
+    .enable      (active | reset),
+    .test_enable (scan_en),
+    .clk_out     (lane_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Load buffer and working store, banked by index parity
+  // ---------------------------------------------------------------------------
+
+  logic [SAMPLE_BITS-1:0] load_buffer [2][32];
+  logic [SAMPLE_BITS-1:0] work_store  [2][32];
+
+  // ---------------------------------------------------------------------------
+  // Pre-add
+  // ---------------------------------------------------------------------------
+
+  logic [SAMPLE_BITS-1:0] preadd_a;
+  logic [SAMPLE_BITS-1:0] preadd_b;
+  logic [SAMPLE_BITS-1:0] preadd_sum;
+
+  always_ff @(posedge lane_clk) begin
+    preadd_a <= load_buffer[index_parity(preadd_target)][preadd_target[5:1]];
+    preadd_b <= load_buffer[index_parity(preadd_source)][preadd_source[5:1]];
+  end
+
+  assign preadd_sum = saturate_sample({preadd_a[SAMPLE_BITS-1], preadd_a} + {preadd_b[SAMPLE_BITS-1], preadd_b});
+
+  // ---------------------------------------------------------------------------
+  // Load buffer entries, one clock gate each in place of a hold multiplexer
+  // ---------------------------------------------------------------------------
+
+  for (genvar i = 0; i < 64; i++) begin : g_buffer
+    localparam logic       PARITY   = ^6'(i);
+    localparam int         POSITION = i % 4;
+    logic                  load_hit;
+    logic                  preadd_hit;
+    logic                  entry_clk;
+    logic [SAMPLE_BITS-1:0] value;
+
+    assign load_hit   = load_valid[POSITION] && load_word[POSITION] == 4'(i / 4);
+    assign preadd_hit = preadd_write && preadd_write_target == 6'(i);
+
+    clock_gate u_clock_gate (
+      .clk_in      (clk),
+      .enable      (load_hit | preadd_hit | reset),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= load_hit ? load_sample[POSITION] : preadd_sum;
+    end
+
+    assign load_buffer[PARITY][i / 2] = value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Butterfly read
+  // ---------------------------------------------------------------------------
+
+  logic                   read_g_bank;
+  logic [4:0]             read_address [2];
+  logic [SAMPLE_BITS-1:0] read_data    [2];
+  logic [SAMPLE_BITS-1:0] g_read;
+  logic [SAMPLE_BITS-1:0] h_read;
+
+  assign read_g_bank     = index_parity(read_g_index);
+  assign read_address[0] = read_g_bank ? read_h_address : read_g_index[5:1];
+  assign read_address[1] = read_g_bank ? read_g_index[5:1] : read_h_address;
+  assign read_data[0]    = work_store[0][read_address[0]];
+  assign read_data[1]    = work_store[1][read_address[1]];
+
+  always_ff @(posedge lane_clk) begin
+    g_read <= read_data[read_g_bank];
+    h_read <= read_data[~read_g_bank];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Multiply, two stages
+  // ---------------------------------------------------------------------------
+
+  logic signed [PRODUCT_BITS-1:0] product_low;
+  logic signed [PRODUCT_BITS-1:0] product_high;
+  logic signed [SAMPLE_BITS-1:0]  g_multiply;
+  logic signed [28:0]             t_value;
+  logic signed [SAMPLE_BITS-1:0]  g_add;
+  logic signed [41:0]             product_sum;
+
+  always_ff @(posedge lane_clk) begin
+    product_low  <= $signed(h_read) * $signed({1'b0, constant[8:0]});
+    product_high <= $signed(h_read) * $signed({1'b0, constant[17:9]});
+    g_multiply   <= g_read;
+  end
+
+  // rounding constant 2^12 folded into the second stage
+  assign product_sum = (42'(product_high) <<< 9) + 42'(product_low) + 42'sd4096;
+
+  always_ff @(posedge lane_clk) begin
+    t_value <= 29'(product_sum >>> 13);
+    g_add   <= g_multiply;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Add, subtract and write back (one-cycle loop)
+  // ---------------------------------------------------------------------------
+
+  logic signed [29:0]            sum_wide;
+  logic signed [29:0]            difference_wide;
+  logic        [SAMPLE_BITS-1:0] sum;
+  logic        [SAMPLE_BITS-1:0] difference;
+  logic                          write_g_bank;
+  logic        [4:0]             write_address [2];
+  logic        [SAMPLE_BITS-1:0] write_data    [2];
+
+  assign sum_wide        = 30'(g_add) + 30'(t_value);
+  assign difference_wide = 30'(g_add) - 30'(t_value);
+  assign sum             = saturate_wide(sum_wide);
+  assign difference      = saturate_wide(difference_wide);
+
+  assign write_g_bank     = index_parity(write_g_index);
+  assign write_address[0] = write_g_bank ? write_h_address : write_g_index[5:1];
+  assign write_address[1] = write_g_bank ? write_g_index[5:1] : write_h_address;
+  assign write_data[0]    = write_g_bank ? difference : sum;
+  assign write_data[1]    = write_g_bank ? sum : difference;
+
+  for (genvar i = 0; i < 64; i++) begin : g_work
+    localparam logic        PARITY = ^6'(i);
+    logic                   write_hit;
+    logic                   entry_clk;
+    logic [SAMPLE_BITS-1:0] value;
+
+    assign write_hit = write_back && write_address[PARITY] == 5'(i / 2);
+
+    clock_gate u_clock_gate (
+      .clk_in      (clk),
+      .enable      (copy | write_hit | reset),
+      .test_enable (scan_en),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= copy ? load_buffer[PARITY][i / 2] : write_data[PARITY];
+    end
+
+    assign work_store[PARITY][i / 2] = value;
+  end
+
+  // A pass butterfly runs with the constant 1.0, so t equals h exactly.
+  always_ff @(posedge lane_clk) begin
+    result0 <= pass ? g_add : sum;
+    result1 <= pass ? t_value[SAMPLE_BITS-1:0] : difference;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Saturation
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [SAMPLE_BITS-1:0] saturate_sample(input logic [SAMPLE_BITS:0] value);
+    if (value[SAMPLE_BITS] != value[SAMPLE_BITS-1]) begin
+      return {value[SAMPLE_BITS], {(SAMPLE_BITS-1){~value[SAMPLE_BITS]}}};
+    end
+    return value[SAMPLE_BITS-1:0];
+  endfunction
+
+  function automatic logic [SAMPLE_BITS-1:0] saturate_wide(input logic signed [29:0] value);
+    if (value > 30'sd8388607) begin
+      return 24'h7FFFFF;
+    end
+    if (value < -30'sd8388608) begin
+      return 24'h800000;
+    end
+    return value[SAMPLE_BITS-1:0];
+  endfunction
+
+endmodule
