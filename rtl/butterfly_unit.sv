@@ -818,8 +818,11 @@ module butterfly_unit
   function automatic logic [15:0] pixel_format(input sample_t value, input logic chroma_x);
     logic signed [SAMPLE_BITS:0] source;
     source = $signed({value[SAMPLE_BITS-1], value});
-    if (!chroma_x) begin
-      source = (source + 25'sd2) >>> 2;
+    if (chroma_x) begin
+      source = (source + 25'sd8) >>> 4;
+    end
+    else begin
+      source = (source + 25'sd32) >>> 6;
     end
     if (source > 25'sd32767) begin
       return 16'h7FFF;

@@ -71,9 +71,9 @@ def pixel_words(results, code, channel, half, wide):
                 for i in range(4):
                     value = int(results[row, 4 * strip + i])
                     if channel == model.CHANNEL_X:
-                        pixel = model.sat(value, 16)
+                        pixel = model.pixel_formats(0, value, 0)[1]
                     else:
-                        pixel = model.sat(model.rnd(value, 2), 16)
+                        pixel = model.pixel_formats(value, 0, 0)[0]
                     data |= (pixel & 0xFFFF) << (64 * index + 16 * i)
             pixel_half = half
             if wide:
