@@ -732,7 +732,9 @@ hold uncertainty. The two are asynchronous.
 ----------
 
 Each reset is asynchronous at its port and enters its domain through a
-two-flop synchronizer. Every control flop then takes a synchronous reset.
+two-flop synchronizer, so a reset takes effect at the second rising edge of
+its clock after the port falls and ends at the second rising edge after the
+port rises. Every control flop takes the synchronized reset synchronously.
 Data flops (store words, pipeline data, the handshake's address and data
 registers) have no reset. Every clock gate's enable includes the synchronized
 reset of its domain, so the flops behind a gate see the reset.
@@ -742,7 +744,9 @@ flight, its pixels included, and clears the configuration copies to their
 defaults and the error bits. It leaves the weight store contents as they
 were. An APB transfer that targets the core while the core is in reset
 completes at once with ``apb_pslverr`` high. ``coef_ready`` and ``pix_valid``
-are low during a core reset and in the first cycle after it.
+are low from the third rising edge of ``core_clk`` after ``core_rst_n`` falls
+until the first cycle after the synchronized reset ends, and a transfer
+offered in that first cycle is not taken.
 
 An APB reset alone returns the APB side to idle. The core keeps running,
 delivers pixels and keeps its registers. A transfer that the reset cut short
