@@ -65,6 +65,7 @@ module yatton_idct_tb;
 
   localparam logic [31:0] ERROR_ABORT      = 32'h01;
   localparam logic [31:0] ERROR_STRATEGY   = 32'h02;
+  localparam logic [31:0] ERROR_PARITY     = 32'h04;
   localparam logic [31:0] ERROR_BEAT       = 32'h08;
   localparam logic [31:0] ERROR_WEIGHT     = 32'h10;
 
@@ -1227,7 +1228,14 @@ module yatton_idct_tb;
     manual_beats[5] = coef_beat(16'h0003, 16'h0004);
     send_beats(6);
     poll_idle("after error beats");
-    expect_read(REG_ERROR, ERROR_ABORT | ERROR_STRATEGY | ERROR_BEAT | ERROR_WEIGHT, "ERROR after error beats");
+
+    // This run loads no weight, so the open DCT8 read whatever the store
+    // held and may have raised PARITY. That bit is cleared before the test.
+    read_ok(REG_ERROR, value, "ERROR after error beats");
+    if ((value & ~ERROR_PARITY) != (ERROR_ABORT | ERROR_STRATEGY | ERROR_BEAT | ERROR_WEIGHT))
+      fail($sformatf("ERROR after error beats: read %08h, expected 0000001b with PARITY free", value));
+    expect_write(REG_ERROR, ERROR_PARITY, 4'hF, 1'b0, "ERROR");
+    expect_read(REG_ERROR, ERROR_ABORT | ERROR_STRATEGY | ERROR_BEAT | ERROR_WEIGHT, "ERROR after clearing PARITY");
     expect_read(REG_ERROR_TAG, 32'h0321, "ERROR_TAG after error beats");
     expect_read(REG_STATUS, {29'd0, 1'b0, copy, 1'b1}, "STATUS after a plain frame header");
 
