@@ -170,6 +170,21 @@ module block_scheduler
   logic           job_hand;
   logic           job_tail;
 
+  // A half that the converter has read out can be opened again before the
+  // job completes. The opening releases the job's halves at once, and the
+  // job's completion then frees only the pixel half.
+  logic [1:0] job_live;
+  logic [1:0] job_released;
+  logic [1:0] job_reuse;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      job_live[entry]  = job_count == 2'd2 || (job_count == 2'd1 && job_head == 1'(entry));
+      job_reuse[entry] = channel_open && job_live[entry] && !job_released[entry]
+                         && (job_wide[entry] || channel_open_wide || job[entry].b_half == channel_open_slot);
+    end
+  end
+
   assign job_push            = take && final_b[pick] && issued[pick] == 5'd0;
   assign job_pop             = converter_block_done;
   assign converter_job_valid = job_handed != job_count;
@@ -191,7 +206,13 @@ module block_scheduler
   end
 
   always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (job_reuse[entry]) begin
+        job_released[entry] <= 1'b1;
+      end
+    end
     if (job_push) begin
+      job_released[job_tail]   <= 1'b0;
       job[job_tail].block      <= block[pick];
       job[job_tail].pixel_half <= pixel_half[pick];
       job[job_tail].b_half     <= pick;
@@ -339,10 +360,18 @@ module block_scheduler
         if (job_pop && (job[job_head].pixel_half == 1'(s) || job_wide[job_head])) begin
           pixel_busy[s] <= 1'b0;
         end
-        if (job_pop && job[job_head].b_half == 1'(s)) begin
+        if (job_pop && !job_released[job_head] && job[job_head].b_half == 1'(s)) begin
           busy[s] <= 1'b0;
           if (job_wide[job_head]) begin
             reserved[1] <= 1'b0;
+          end
+        end
+        for (int entry = 0; entry < 2; entry++) begin
+          if (job_reuse[entry] && job[entry].b_half == 1'(s)) begin
+            busy[s] <= 1'b0;
+            if (job_wide[entry]) begin
+              reserved[1] <= 1'b0;
+            end
           end
         end
       end
@@ -391,7 +420,8 @@ module block_scheduler
     if (!reset) begin
       assert (!(job_push && job_count == 2'd2));
       assert (!(job_pop && job_handed == 2'd0));
-      assert (!(channel_open && !half_free[channel_open_slot]));
+      assert (!(channel_open && !half_free[channel_open_slot] && job_reuse == 2'b00));
+      assert (!(channel_open && channel_open_wide && !half_free[1] && job_reuse == 2'b00));
     end
   end
 

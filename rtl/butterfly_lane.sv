@@ -22,19 +22,19 @@ module butterfly_lane
 
   input  logic                               copy,
 
-  input  logic [5:0]                         read_g_index,
-  input  logic [4:0]                         read_h_address,
+  input  logic                               read_g_bank,
+  input  logic [4:0]                         read_address0,
+  input  logic [4:0]                         read_address1,
   input  logic [butterfly_constants_pkg::CONSTANT_BITS-1:0] constant,
   input  logic                               write_back,
-  input  logic [5:0]                         write_g_index,
-  input  logic [4:0]                         write_h_address,
+  input  logic                               write_g_bank,
+  input  logic [4:0]                         write_address0,
+  input  logic [4:0]                         write_address1,
   input  logic                               pass,
 
   output logic [SAMPLE_BITS-1:0]             result0,
   output logic [SAMPLE_BITS-1:0]             result1
 );
-
-  localparam int PRODUCT_BITS = SAMPLE_BITS + 10;
 
   // ---------------------------------------------------------------------------
   // Lane clock
@@ -104,17 +104,14 @@ module butterfly_lane
   // Butterfly read
   // ---------------------------------------------------------------------------
 
-  logic                   read_g_bank;
-  logic [4:0]             read_address [2];
+  // The bank addresses arrive decoded from the controller's step register,
+  // so the read multiplexers select straight from flops.
   logic [SAMPLE_BITS-1:0] read_data    [2];
   logic [SAMPLE_BITS-1:0] g_read;
   logic [SAMPLE_BITS-1:0] h_read;
 
-  assign read_g_bank     = index_parity(read_g_index);
-  assign read_address[0] = read_g_bank ? read_h_address : read_g_index[5:1];
-  assign read_address[1] = read_g_bank ? read_g_index[5:1] : read_h_address;
-  assign read_data[0]    = work_store[0][read_address[0]];
-  assign read_data[1]    = work_store[1][read_address[1]];
+  assign read_data[0] = work_store[0][read_address0];
+  assign read_data[1] = work_store[1][read_address1];
 
   always_ff @(posedge lane_clk) begin
     g_read <= read_data[read_g_bank];
@@ -125,24 +122,42 @@ module butterfly_lane
   // Multiply, two stages
   // ---------------------------------------------------------------------------
 
-  logic signed [PRODUCT_BITS-1:0] product_low;
-  logic signed [PRODUCT_BITS-1:0] product_high;
+  // The first stage reduces the product to two carry-save rows, with the
+  // rounding constant 2^12 added in, and the second stage adds the rows.
+  localparam int PRODUCT_BITS = SAMPLE_BITS + butterfly_constants_pkg::CONSTANT_BITS;
+
+  logic        [PRODUCT_BITS-1:0] row_sum;
+  logic        [PRODUCT_BITS-1:0] row_carry;
+  logic        [PRODUCT_BITS-1:0] row_sum_q;
+  logic        [PRODUCT_BITS-1:0] row_carry_q;
+  logic signed [PRODUCT_BITS-1:0] product_total;
   logic signed [SAMPLE_BITS-1:0]  g_multiply;
   logic signed [28:0]             t_value;
   logic signed [SAMPLE_BITS-1:0]  g_add;
-  logic signed [41:0]             product_sum;
+
+  carry_save_multiplier #(
+    .MULTIPLICAND_BITS (SAMPLE_BITS),
+    .MULTIPLIER_BITS   (butterfly_constants_pkg::CONSTANT_BITS),
+    .MULTIPLIER_SIGNED (1'b0),
+    .PRODUCT_BITS      (PRODUCT_BITS),
+    .ADDEND            (PRODUCT_BITS'(4096))
+  ) u_multiplier (
+    .multiplicand (h_read),
+    .multiplier   (constant),
+    .sum          (row_sum),
+    .carry        (row_carry)
+  );
 
   always_ff @(posedge lane_clk) begin
-    product_low  <= $signed(h_read) * $signed({1'b0, constant[8:0]});
-    product_high <= $signed(h_read) * $signed({1'b0, constant[17:9]});
-    g_multiply   <= g_read;
+    row_sum_q   <= row_sum;
+    row_carry_q <= row_carry;
+    g_multiply  <= g_read;
   end
 
-  // rounding constant 2^12 folded into the second stage
-  assign product_sum = (42'(product_high) <<< 9) + 42'(product_low) + 42'sd4096;
+  assign product_total = row_sum_q + row_carry_q;
 
   always_ff @(posedge lane_clk) begin
-    t_value <= 29'(product_sum >>> 13);
+    t_value <= 29'(product_total >>> 13);
     g_add   <= g_multiply;
   end
 
@@ -154,7 +169,6 @@ module butterfly_lane
   logic signed [29:0]            difference_wide;
   logic        [SAMPLE_BITS-1:0] sum;
   logic        [SAMPLE_BITS-1:0] difference;
-  logic                          write_g_bank;
   logic        [4:0]             write_address [2];
   logic        [SAMPLE_BITS-1:0] write_data    [2];
 
@@ -163,9 +177,8 @@ module butterfly_lane
   assign sum             = saturate_wide(sum_wide);
   assign difference      = saturate_wide(difference_wide);
 
-  assign write_g_bank     = index_parity(write_g_index);
-  assign write_address[0] = write_g_bank ? write_h_address : write_g_index[5:1];
-  assign write_address[1] = write_g_bank ? write_g_index[5:1] : write_h_address;
+  assign write_address[0] = write_address0;
+  assign write_address[1] = write_address1;
   assign write_data[0]    = write_g_bank ? difference : sum;
   assign write_data[1]    = write_g_bank ? sum : difference;
 

@@ -47,6 +47,9 @@ module butterfly_unit
     logic [5:0] g_index;
     logic [5:0] h_index;
     logic [3:0] lane_pass;
+    logic       write_g_bank;
+    logic [4:0] write_address0;
+    logic [4:0] write_address1;
     logic       out0_word;
     logic [1:0] out0_slot;
     logic       out1_word;
@@ -69,7 +72,10 @@ module butterfly_unit
   logic   boundary;
   logic   take_group;
 
-  assign group_ready = ~load_group_valid | boundary;
+  logic   phase_ending;
+  logic   hold_pick;
+
+  assign group_ready = (~load_group_valid | boundary) & ~hold_pick;
   assign take_group  = group_valid & group_ready;
 
   always_ff @(posedge clk) begin
@@ -251,6 +257,7 @@ module butterfly_unit
   // ---------------------------------------------------------------------------
 
   logic       preadd_active;
+  logic       preadd_start;
   logic [2:0] preadd_level;
   logic [5:0] preadd_base;
   logic [4:0] preadd_j;
@@ -309,13 +316,24 @@ module butterfly_unit
     end
   end
 
+  // A new group's first pre-add indices are formed a cycle after the group
+  // is taken, from registers, because the scheduler's group descriptor
+  // arrives late in the cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       preadd_active <= 1'b0;
+      preadd_start  <= 1'b0;
       preadd_write  <= 1'b0;
     end
     else begin
-      if (take_group || preadd_issue) begin
+      preadd_start <= take_group && preadd_next_active;
+      if (take_group) begin
+        preadd_active <= 1'b0;
+      end
+      else if (preadd_start) begin
+        preadd_active <= 1'b1;
+      end
+      else if (preadd_issue) begin
         preadd_active <= preadd_next_active;
       end
       preadd_write <= preadd_issue;
@@ -324,11 +342,17 @@ module butterfly_unit
 
   always_ff @(posedge clk) begin
     if (take_group || preadd_issue) begin
-      preadd_level                   <= preadd_next_level;
-      preadd_base                    <= preadd_next_base;
-      preadd_j                       <= preadd_next_j;
+      preadd_level <= preadd_next_level;
+      preadd_base  <= preadd_next_base;
+      preadd_j     <= preadd_next_j;
+    end
+    if (preadd_start) begin
+      {preadd_target, preadd_source} <= preadd_indices(preadd_level, preadd_base, preadd_j,
+                                                       load_group.segment_log2);
+    end
+    else if (preadd_issue) begin
       {preadd_target, preadd_source} <= preadd_indices(preadd_next_level, preadd_next_base, preadd_next_j,
-                                                       take_group ? group.segment_log2 : load_group.segment_log2);
+                                                       load_group.segment_log2);
     end
     preadd_write_target <= preadd_target;
   end
@@ -343,7 +367,7 @@ module butterfly_unit
   logic   last_issue;
   logic   load_ready;
 
-  assign load_ready = load_group_valid && load_complete && !preadd_active && !preadd_write;
+  assign load_ready = load_group_valid && load_complete && !preadd_start && !preadd_active && !preadd_write;
   assign boundary   = load_ready && (!compute_group_valid || last_issue);
 
   always_ff @(posedge clk) begin
@@ -374,6 +398,9 @@ module butterfly_unit
     logic [5:0] pass_g_index;
     logic [5:0] pass_h_index;
     logic [3:0] lane_pass;
+    logic [3:0] read_g_bank;
+    logic [3:0][4:0] read_address0;
+    logic [3:0][4:0] read_address1;
     logic [5:0] constant_index;
     logic       write_back;
     logic       last_level;
@@ -453,6 +480,15 @@ module butterfly_unit
       step.row_a        = base + {1'b0, j};
       step.row_b        = base + segment - 6'd1 - {1'b0, j};
       step.pixel_offset = 5'(base >> 1) + j;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [5:0] g_read_index;
+      logic [5:0] h_read_index;
+      g_read_index              = step.lane_pass[lane] ? step.pass_g_index : step.g_index;
+      h_read_index              = step.lane_pass[lane] ? step.pass_h_index : step.h_index;
+      step.read_g_bank[lane]    = index_parity(g_read_index);
+      step.read_address0[lane]  = step.read_g_bank[lane] ? h_read_index[5:1] : g_read_index[5:1];
+      step.read_address1[lane]  = step.read_g_bank[lane] ? g_read_index[5:1] : h_read_index[5:1];
     end
     return step;
   endfunction
@@ -571,6 +607,9 @@ module butterfly_unit
     tag[1].g_index      <= step.g_index;
     tag[1].h_index      <= step.h_index;
     tag[1].lane_pass    <= step.lane_pass;
+    tag[1].write_g_bank   <= index_parity(step.g_index);
+    tag[1].write_address0 <= index_parity(step.g_index) ? step.h_index[5:1] : step.g_index[5:1];
+    tag[1].write_address1 <= index_parity(step.g_index) ? step.g_index[5:1] : step.h_index[5:1];
     tag[1].out0_word    <= step.out0_word;
     tag[1].out0_slot    <= step.out0_slot;
     tag[1].out1_word    <= step.out1_word;
@@ -634,12 +673,14 @@ module butterfly_unit
       .preadd_write        (preadd_write),
       .preadd_write_target (preadd_write_target),
       .copy                (boundary),
-      .read_g_index        (step.lane_pass[i] ? step.pass_g_index : step.g_index),
-      .read_h_address      (step.lane_pass[i] ? step.pass_h_index[5:1] : step.h_index[5:1]),
+      .read_g_bank         (step.read_g_bank[i]),
+      .read_address0       (step.read_address0[i]),
+      .read_address1       (step.read_address1[i]),
       .constant            (constant),
       .write_back          (tag[3].valid && tag[3].write_back),
-      .write_g_index       (tag[3].g_index),
-      .write_h_address     (tag[3].h_index[5:1]),
+      .write_g_bank        (tag[3].write_g_bank),
+      .write_address0      (tag[3].write_address0),
+      .write_address1      (tag[3].write_address1),
       .pass                (tag[3].lane_pass[i]),
       .result0             (result0[i]),
       .result1             (result1[i])
@@ -883,6 +924,43 @@ module butterfly_unit
     row_group_done_slot    <= drain_group.slot;
     column_group_done_slot <= tag[3].group.slot;
   end
+
+  // ---------------------------------------------------------------------------
+  // Pick hold
+  // ---------------------------------------------------------------------------
+
+  // While the lanes are idle and the last group of a non-final phase is
+  // still in the pipeline, a group of the other channel is not taken. That
+  // channel's next phase becomes ready a few cycles later and would otherwise
+  // wait behind a whole load; it is usually the B channel, whose half the
+  // next varblock is waiting for.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic phase_last_group(input group_t g);
+    if (g.final_pass) begin
+      return 1'b0;
+    end
+    if (g.haar_log2 != 2'd0) begin
+      return g.haar_log2 == 2'd3 ? g.index == 4'd1 : g.index == 4'd0;
+    end
+    if (g.column) begin
+      return g.index == 4'((5'd1 << (g.cols_log2 - 3'd2)) - 5'd1);
+    end
+    return g.index == 4'((5'd1 << (g.rows_log2 - 3'd2)) - 5'd1);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    phase_ending = drain_active && drain_step != 2'd3 && drain_last && phase_last_group(drain_group)
+                   && drain_group.slot != group.slot;
+    for (int stage = 1; stage <= 4; stage++) begin
+      if (tag[stage].valid && tag[stage].group_last && phase_last_group(tag[stage].group)
+          && tag[stage].group.slot != group.slot) begin
+        phase_ending = 1'b1;
+      end
+    end
+  end
+
+  assign hold_pick = !load_group_valid && !compute_group_valid && phase_ending;
 
   assign unit_idle = !load_group_valid && !compute_group_valid && !drain_active
                      && !tag[1].valid && !tag[2].valid && !tag[3].valid && !tag[4].valid

@@ -62,6 +62,8 @@ module transpose_store
   logic [95:0] writer_data;
   logic        writer_grant;
 
+  logic [1:0]  writer_half_free;
+
   input_writer u_input_writer (
     .clk                     (clk),
     .reset                   (reset),
@@ -76,7 +78,7 @@ module transpose_store
     .write_address           (writer_address),
     .write_data              (writer_data),
     .write_grant             (writer_grant),
-    .half_free               (half_free),
+    .half_free               (writer_half_free),
     .pixel_half_free         (pixel_half_free),
     .pixel_open              (pixel_open),
     .pixel_open_half         (pixel_open_half),
@@ -91,6 +93,64 @@ module transpose_store
     .abort_request           (abort_request),
     .abort_pixel_half        (abort_pixel_half)
   );
+
+  // ===========================================================================
+  // B halves read out
+  // ===========================================================================
+
+  // The scheduler frees a B half only when the converter finishes the block,
+  // which is about twenty cycles after the last B read. The converter never
+  // reads the half again after that read, so the writer may open the next
+  // channel in it from the cycle after the read.
+  logic       b_armed  [2];
+  logic       b_wide;
+  logic [9:0] b_left   [2];
+  logic [1:0] b_drained;
+  logic       b_read_half;
+
+  logic [3:0] b_words_log2;
+
+  assign b_words_log2     = {1'b0, strategy_rows_log2(channel_open_block.strategy)}
+                            + {1'b0, strategy_cols_log2(channel_open_block.strategy)} - 4'd2;
+  assign b_read_half      = (b_armed[0] && b_wide) ? 1'b0 : converter_read_macro[1];
+  assign writer_half_free = half_free | b_drained;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      b_armed[0] <= 1'b0;
+      b_armed[1] <= 1'b0;
+      b_drained  <= 2'b00;
+    end
+    else begin
+      if (converter_read_grant && b_armed[b_read_half] && b_left[b_read_half] == 10'd0) begin
+        b_armed[b_read_half]   <= 1'b0;
+        b_drained[b_read_half] <= 1'b1;
+        if (b_wide && b_read_half == 1'b0) begin
+          b_drained[1] <= 1'b1;
+        end
+      end
+      if (channel_open) begin
+        b_armed[channel_open_slot]   <= channel_open_channel == CHANNEL_B;
+        b_drained[channel_open_slot] <= 1'b0;
+        if (channel_open_wide) begin
+          b_armed[1]   <= 1'b0;
+          b_drained[1] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (converter_read_grant && b_armed[b_read_half]) begin
+      b_left[b_read_half] <= b_left[b_read_half] - 10'd1;
+    end
+    if (channel_open) begin
+      b_left[channel_open_slot] <= 10'((11'd1 << b_words_log2) - 11'd1);
+      if (channel_open_slot == 1'b0) begin
+        b_wide <= channel_open_wide;
+      end
+    end
+  end
 
   // ===========================================================================
   // Arbitration: lane stores, lane loads, converter reads, input writer

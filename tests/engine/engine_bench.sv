@@ -96,13 +96,14 @@ module engine_bench;
   int cycles = 0;
   int last_job_cycle = 0;
   int converter_gap;
+  int tail_cycles;
   int blocks_converted = 0;
 
   int trace_file = 0;
 
   always_ff @(posedge clk) begin
     if (trace_file != 0 && !reset) begin
-      $fwrite(trace_file, "%0d iss%0d cv%0d lv%0d lc%0d pa%0d pw%0d gv%0d gr%0d req%b gnt%b st%b rc%0d/%0d/%0d/%0d rw%0d/%0d slot%0d ph%0d/%0d is%0d/%0d dn%0d/%0d wr%0d cr%0d\n",
+      $fwrite(trace_file, "%0d iss%0d cv%0d lv%0d lc%0d pa%0d pw%0d gv%0d gr%0d req%b gnt%b st%b rc%0d/%0d/%0d/%0d rw%0d/%0d slot%0d ph%0d/%0d is%0d/%0d dn%0d/%0d wr%0d cr%0d cg%0d\n",
               cycles, u_butterfly_unit.issue, u_butterfly_unit.compute_group_valid,
               u_butterfly_unit.load_group_valid, u_butterfly_unit.load_complete,
               u_butterfly_unit.preadd_active, u_butterfly_unit.preadd_write, group_valid, group_ready,
@@ -113,7 +114,7 @@ module engine_bench;
               u_block_scheduler.phase[0], u_block_scheduler.phase[1],
               u_block_scheduler.issued[0], u_block_scheduler.issued[1],
               u_block_scheduler.done[0], u_block_scheduler.done[1],
-              u_transpose_store.writer_request, credits);
+              u_transpose_store.writer_request, credits, converter_read_grant);
     end
   end
 
@@ -168,6 +169,34 @@ module engine_bench;
   int starve_load = 0;
   int starve_group = 0;
   int wait_converter = 0;
+  int starve_preadd = 0;
+  int wait_phase = 0;
+  int wait_rows = 0;
+  int wait_other = 0;
+  logic waiting_phase;
+  logic waiting_rows;
+  logic waiting_converter;
+
+  // idle causes, checked in this order: a phase change waiting for stores, a
+  // first phase waiting for rows, a B half waiting for the converter
+  always_comb begin
+    waiting_phase     = 1'b0;
+    waiting_rows      = 1'b0;
+    waiting_converter = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      if (u_block_scheduler.busy[s] && u_block_scheduler.computing[s]) begin
+        if (u_block_scheduler.issued[s] == u_block_scheduler.groups[s]) begin
+          waiting_phase = 1'b1;
+        end
+        else begin
+          waiting_rows = 1'b1;
+        end
+      end
+      if (u_block_scheduler.busy[s] && !u_block_scheduler.computing[s]) begin
+        waiting_converter = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     cycles <= cycles + 1;
@@ -180,9 +209,24 @@ module engine_bench;
       end
       else if (u_butterfly_unit.load_group_valid) begin
         starve_load <= starve_load + 1;
+        if (u_butterfly_unit.load_complete) begin
+          starve_preadd <= starve_preadd + 1;
+        end
       end
       else begin
         starve_group <= starve_group + 1;
+        if (waiting_phase) begin
+          wait_phase <= wait_phase + 1;
+        end
+        else if (waiting_rows) begin
+          wait_rows <= wait_rows + 1;
+        end
+        else if (waiting_converter) begin
+          wait_converter <= wait_converter + 1;
+        end
+        else begin
+          wait_other <= wait_other + 1;
+        end
       end
     end
   end
@@ -214,7 +258,13 @@ module engine_bench;
           converter_read_request = 1'b1;
           converter_read_macro   = wide ? 2'(row % 4) : {job.b_half, 1'(row % 2)};
           converter_read_address = wide ? 8'((row / 4) * 16 + strip) : 8'((row / 2) * (cols / 4) + strip);
-          while (!converter_read_grant) @(negedge clk);
+          // the grant depends on flops that change at the posedge, so look
+          // at it after the edge settles
+          #1;
+          while (!converter_read_grant) begin
+            @(negedge clk);
+            #1;
+          end
           @(negedge clk);
           converter_read_request = 1'b0;
           fork
@@ -230,7 +280,7 @@ module engine_bench;
           repeat (converter_gap) @(negedge clk);
         end
       end
-      repeat (4) @(negedge clk);
+      repeat (tail_cycles) @(negedge clk);
       for (int half = 0; half < 2; half++) begin
         if (half == int'(job.pixel_half) || wide) begin
           for (int address = 0; address < (wide ? 256 : rows * cols / 8); address++) begin
@@ -277,6 +327,9 @@ module engine_bench;
     if (!$value$plusargs("converter_gap=%d", converter_gap)) begin
       converter_gap = 3;
     end
+    if (!$value$plusargs("converter_tail=%d", tail_cycles)) begin
+      tail_cycles = 4;
+    end
     if (!$value$plusargs("source_gap=%d", source_gap)) begin
       source_gap = 0;
     end
@@ -320,6 +373,8 @@ module engine_bench;
       $display("engine not idle at the end");
     end
     $display("issue %0d stall %0d load %0d nogroup %0d", issue_cycles, stall_cycles, starve_load, starve_group);
+    $display("idle load %0d preadd %0d phase %0d rows %0d converter %0d other %0d", starve_load - starve_preadd,
+             starve_preadd, wait_phase, wait_rows, wait_converter, wait_other);
     $display("cycles %0d blocks %0d", last_job_cycle - first_cycle, blocks_converted);
     $fclose(output_file);
     $finish;

@@ -7,7 +7,8 @@ transpose store) on streams of varblocks and compares every pixel word and
 every B word with model/yatton_model.py. Case files go to build/engine/engine.
 
   python3 tests/engine/engine_test.py [--seed S] [--blocks N] [--aborts]
-                                      [--mix] [--converter-gap G] [--source-gap G]
+                                      [--mix] [--converter-gap G] [--converter-tail T]
+                                      [--source-gap G]
 """
 
 import argparse
@@ -34,6 +35,7 @@ SOURCES = [
     "rtl/sram_256x128.sv",
     "tb/models/ICGx1_ASAP7_75t_R.sv",
     "tb/models/fakeram_256x128.sv",
+    "rtl/carry_save_multiplier.sv",
     "rtl/butterfly_lane.sv",
     "rtl/butterfly_unit.sv",
     "rtl/input_writer.sv",
@@ -193,20 +195,21 @@ def check(path, expected):
     return errors
 
 
-def run(binary, name, tokens, expected, converter_gap, source_gap):
+def run(binary, name, tokens, expected, converter_gap, source_gap, converter_tail=4):
     path = BUILD / name
     path.mkdir(parents=True, exist_ok=True)
     with open(path / "tokens.txt", "w") as handle:
         for command, payload in tokens:
             handle.write("%d %x\n" % (command, payload))
     result = subprocess.run([str(binary), "+case=%s" % path, "+converter_gap=%d" % converter_gap,
+                             "+converter_tail=%d" % converter_tail,
                              "+source_gap=%d" % source_gap] + (["+trace", "+dump"] if TRACE else []),
                             capture_output=True, text=True)
     output = result.stdout + result.stderr
     if result.returncode != 0 or "cycles" not in result.stdout:
         return ["simulation failed: " + output[-600:]], None
     cycles = int(result.stdout.split("cycles")[1].split()[0])
-    print(" ".join(line for line in result.stdout.splitlines() if line.startswith("issue")))
+    print(" ".join(line for line in result.stdout.splitlines() if line.startswith(("issue", "idle"))))
     errors = check(path, expected)
     if "not idle" in output:
         errors.append("engine not idle at the end")
@@ -219,6 +222,8 @@ def main():
     parser.add_argument("--blocks", type=int, default=0, help="random mix blocks instead of one per strategy")
     parser.add_argument("--aborts", type=float, default=0.0, help="abort probability per block")
     parser.add_argument("--converter-gap", type=int, default=3)
+    parser.add_argument("--converter-tail", type=int, default=4,
+                        help="cycles from the last B read to the block's completion")
     parser.add_argument("--source-gap", type=int, default=0)
     parser.add_argument("--strategy", type=int, default=None, help="stream of one strategy code")
     parser.add_argument("--workload", action="store_true", help="the block sequence of the cycle model's mix")
@@ -247,7 +252,7 @@ def main():
         rng.shuffle(codes)
     tokens, expected, aborted = make_stream(rng, codes, arguments.aborts)
     errors, cycles = run(binary, arguments.name, tokens, expected, arguments.converter_gap,
-                         arguments.source_gap)
+                         arguments.source_gap, arguments.converter_tail)
     pixels = sum(model.block_size(code)[0] * model.block_size(code)[1] for code, _ in expected.values())
     print("ideal lane-group cycles %d" % sum(ideal_cycles(code) for code, _ in expected.values()))
     for error in errors[:20]:

@@ -29,6 +29,7 @@ SOURCES = [
     "rtl/engine_pkg.sv",
     "rtl/clock_gate.sv",
     "tb/models/ICGx1_ASAP7_75t_R.sv",
+    "rtl/carry_save_multiplier.sv",
     "rtl/butterfly_lane.sv",
     "rtl/butterfly_unit.sv",
     "tests/engine/unit_bench.sv",
