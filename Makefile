@@ -1,0 +1,283 @@
+# -----------------------------------------------------------------------------
+# Makefile : yatton_idct build, physical flow and checks
+# -----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export TMPDIR := /tmp
+
+PYTHON     ?= python3
+YOSYS      ?= yosys
+OPENROAD   ?= openroad
+THREADS    ?= 4
+
+export TOP        := yatton_idct
+export KIT        := $(FLOW_HOME)/platforms/asap7
+export BUILD      := build/flow
+export PLATFORM   := build/platform
+export THREADS
+
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMP = @$(PYTHON) flow/stamp.py
+
+.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture selftest env clean-flow FORCE
+all: report checks
+
+# =============================================================================
+# Technology
+# =============================================================================
+
+export TECH_LEF  := $(PLATFORM)/asap7_tech_7m.lef
+export SET_RC    := $(PLATFORM)/setRC_7m.tcl
+export RCX_RULES := $(PLATFORM)/rcx_patterns_7m.rules
+
+VT_LIST  := LVT RVT SLVT
+VT_TAG   = $(patsubst %VT,%,$(1))
+LIB_DIR  := $(KIT)/lib/NLDM
+
+# libraries of one corner (SS, TT or FF), every Vt
+corner_libs = $(foreach vt,$(VT_LIST), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+MACROS        := fakeram7_2048x39 fakeram_256x128
+export MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/lef/$(m).lef)
+export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export CELL_LEFS  := $(foreach vt,$(VT_LIST),$(KIT)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+export SLOW_LIBS  := $(call corner_libs,SS)
+export FAST_LIBS  := $(call corner_libs,FF)
+
+# Yosys and ABC read plain Liberty, so the SS views are unpacked under build/.
+# Synthesis maps to LVT and RVT only: with SLVT offered, ABC's upsizing put
+# 27.6% of the cells on SLVT, over the 25% that the specification allows.
+# Timing repair in placement may still use SLVT.
+SYNTH_VT_LIST := LVT RVT
+SYNTH_LIBS := $(addprefix $(PLATFORM)/lib/,$(notdir $(patsubst %.gz,%,$(filter-out %_SLVT_%,$(SLOW_LIBS)))))
+
+platform: $(PLATFORM)/checked
+
+$(STAMPS)/platform: FORCE
+	$(STAMP) $@ flow/derive_platform.py $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules
+
+$(PLATFORM)/derived.json: $(STAMPS)/platform
+	$(PYTHON) flow/derive_platform.py --kit $(KIT) --out $(PLATFORM)
+
+$(PLATFORM)/checked: $(PLATFORM)/derived.json flow/checks/check_platform.py
+	$(PYTHON) flow/checks/check_platform.py --kit $(KIT) --derived $(PLATFORM) | tee $@.log
+	mv $@.log $@
+
+$(PLATFORM)/lib/%.lib: $(LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(PLATFORM)/lib/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# RTL_LIST names a file that lists the sources (the stand-in top, for one).
+ifdef RTL_LIST
+export RTL_FILES := $(shell cat $(RTL_LIST))
+else
+export RTL_FILES := $(shell $(PYTHON) flow/rtl_files.py)
+endif
+
+export CLOCK_PERIOD_PS := 943
+export SYNTH_DIR       := $(BUILD)/synth
+export SYNTH_LIBS
+export SYNTH_DFF_LIB   := $(PLATFORM)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+# DFFHQx4 has no scan twin; the kit's own list bars the weak x1p and xp cells.
+export DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export ABC_DRIVER      := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF     := 3.898
+export TIEHI_CELL      := TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL      := TIELOx1_ASAP7_75t_L L
+export BUFFER_CELL     := BUFx2_ASAP7_75t_L A Y
+
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(NETLIST) $(REPORTS)/synth_units.txt
+
+$(STAMPS)/synth: $(PLATFORM)/checked FORCE
+	$(STAMP) $@ flow/synth.tcl $(RTL_FILES) -- $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(SYNTH_VT_LIST) $(ABC_DRIVER) $(ABC_LOAD_FF)
+
+$(NETLIST): $(STAMPS)/synth $(SYNTH_LIBS)
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@start=$$(date +%s); \
+	$(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log > /dev/null; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+$(REPORTS)/synth_units.txt: $(NETLIST) flow/report_synth.py
+	@mkdir -p $(REPORTS)
+	$(PYTHON) flow/report_synth.py $(SYNTH_DIR)/stat.json $(TOP) > $@
+	cat $@
+
+# =============================================================================
+# Physical flow through placement
+# =============================================================================
+
+# The core is sized from the synthesized area unless CORE_WIDTH and
+# CORE_HEIGHT are given (the plan's trial outline is 326 x 272).
+export CORE_WIDTH       ?=
+export CORE_HEIGHT      ?=
+export CORE_UTILIZATION ?= 0.56
+export CORE_ASPECT      ?= 1.2
+export PLACE_DENSITY ?= 0.45
+export GPL_TIMING_DRIVEN ?= 1
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+export SDC_FUNC  := constraints/func.sdc
+export SDC_SHIFT := constraints/shift.sdc
+
+COMMON := flow/common.tcl $(PLATFORM)/checked
+
+# stage name, script, input, output
+define stage
+$(STAMPS)/$(1): $(3) $(PLATFORM)/checked FORCE
+	$$(STAMP) $$@ $(2) $(3) $(COMMON) $(4) -- $(5)
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@start=$$$$(date +%s); \
+	INPUT=$(3) OUTPUT=$$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+	@test -f $$@
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),$(SDC_FUNC) flow/place_macros.tcl,$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_UTILIZATION) $(CORE_ASPECT)))
+$(eval $(call stage,2_tapcell,flow/tapcell.tcl,$(BUILD)/1_floorplan.odb,,))
+$(eval $(call stage,3_pdn,flow/pdn.tcl,$(BUILD)/2_tapcell.odb,,))
+$(eval $(call stage,4_scan,flow/scan_swap.tcl,$(BUILD)/3_pdn.odb,$(NETLIST),))
+$(eval $(call stage,5_1_global_place,flow/global_place.tcl,$(BUILD)/4_scan.odb,$(SDC_FUNC),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN)))
+$(eval $(call stage,5_2_repair_design,flow/repair_design.tcl,$(BUILD)/5_1_global_place.odb,$(SDC_FUNC),))
+$(eval $(call stage,5_3_placed,flow/detail_place.tcl,$(BUILD)/5_2_repair_design.odb,,))
+
+floorplan: $(BUILD)/1_floorplan.odb
+tapcell:   $(BUILD)/2_tapcell.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/4_scan.odb
+place:     $(BUILD)/5_3_placed.odb
+
+# -----------------------------------------------------------------------------
+# Placed timing
+# -----------------------------------------------------------------------------
+
+report: $(REPORTS)/placed_timing.rpt
+
+$(STAMPS)/report: $(BUILD)/5_3_placed.odb FORCE
+	$(STAMP) $@ flow/report_timing.tcl $(BUILD)/5_3_placed.odb $(SDC_FUNC) $(COMMON)
+
+$(REPORTS)/placed_timing.rpt: $(STAMPS)/report
+	@mkdir -p $(REPORTS) $(LOGS)
+	INPUT=$(BUILD)/5_3_placed.odb OUTPUT=$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/report_timing.tcl 2>&1 | tee $(LOGS)/report.log > /dev/null
+	@test -f $@
+	@grep -E "^(wns|tns|worst)" $@ || true
+
+# -----------------------------------------------------------------------------
+# Trial global route: overflow and congestion markers
+# -----------------------------------------------------------------------------
+
+congestion: $(REPORTS)/congestion.rpt
+
+$(REPORTS)/congestion.rpt: $(BUILD)/5_3_placed.odb flow/congestion.tcl $(COMMON)
+	@mkdir -p $(REPORTS) $(LOGS)
+	@start=$$(date +%s); \
+	INPUT=$< OUTPUT=$@.timing $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log > /dev/null; \
+	echo "congestion $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+	{ cat $@.timing; grep -E "^Total" $(LOGS)/congestion.log | tail -1 | awk '{print "grt_overflow      " $$NF}'; \
+	  grep -E "^Total" $(LOGS)/congestion.log | tail -1; } > $@
+	cat $@
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+checks: $(REPORTS)/floorplan_check.txt
+
+$(REPORTS)/floorplan_check.txt: $(BUILD)/5_3_placed.odb flow/checks/check_floorplan.py signoff/yatton_idct.toml
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $< | tee $@.log
+	mv $@.log $@
+
+# -----------------------------------------------------------------------------
+# CI: synthesis through global placement, then the checks that must hold there
+# -----------------------------------------------------------------------------
+
+CI_DB := $(BUILD)/5_1_global_place.odb
+
+# Timing-driven placement takes about 20 minutes at 200,000 cells, so CI
+# places for wire length only, in a build folder of its own; its checks do
+# not depend on slack.
+CI_BUILD ?= build/flow/ci
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-checks BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0; \
+	echo "ci: synthesis to global placement and checks in $$(( $$(date +%s) - start )) s"
+
+ci-checks: $(REPORTS)/ci_func.txt $(REPORTS)/ci_shift.txt $(REPORTS)/ci_floorplan.txt
+
+$(REPORTS)/ci_%.txt: $(CI_DB) flow/checks/ci_checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(REPORTS)
+	MODE=$* INPUT=$< OUTPUT=$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl 2>&1 \
+		| tee $(LOGS)/ci_$*.log | grep -E "^(PASS|FAIL)  "
+	@test -f $@
+
+$(REPORTS)/ci_floorplan.txt: $(CI_DB) flow/checks/check_floorplan.py signoff/yatton_idct.toml
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $< | tee $@.log
+	mv $@.log $@
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+
+picture: runs/placed.png
+
+runs/placed.png: $(BUILD)/5_3_placed.odb flow/save_image.py
+	$(OPENROAD) -no_init -no_splash -exit -python flow/save_image.py $< $@ 0.5
+
+# -----------------------------------------------------------------------------
+# Check tests: every check must fail on a damaged input
+# -----------------------------------------------------------------------------
+
+FAULTS := $(BUILD)/faults
+PLATFORM_FAULTS := extra_via_removed width_changed m8_kept via_rc_kept rc_value_changed rcx_table_changed rcx_level_kept
+LAYOUT_FAULTS   := macro_overlap macro_orientation macro_off_grid pin_side halo_intrusion loose_supply
+
+# expect_fail NAME COMMAND: the command must exit non-zero
+expect_fail = if $(2) > $(FAULTS)/$(1).log 2>&1; then echo "selftest: $(1) passed a damaged input"; exit 1; \
+	else echo "selftest: $(1) caught: $$(grep -m1 -E '^FAIL|Error|error' $(FAULTS)/$(1).log)"; fi
+
+selftest: $(PLATFORM)/checked $(BUILD)/5_3_placed.odb $(CI_DB)
+	@mkdir -p $(FAULTS)
+	$(PYTHON) flow/checks/damage_platform.py $(PLATFORM) $(FAULTS)/platform > /dev/null
+	@$(foreach f,$(PLATFORM_FAULTS),$(call expect_fail,platform_$(f),$(PYTHON) flow/checks/check_platform.py --kit $(KIT) --derived $(FAULTS)/platform/$(f));)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/make_faults.py $(BUILD)/5_3_placed.odb $(FAULTS)/layout > /dev/null
+	@$(foreach f,$(LAYOUT_FAULTS),$(call expect_fail,floorplan_$(f),$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $(FAULTS)/layout/$(f).odb);)
+	@$(foreach f,macro_overlap macro_off_grid loose_supply,$(call expect_fail,ci_$(f),MODE=func INPUT=$(FAULTS)/layout/$(f).odb OUTPUT=$(FAULTS)/ci_$(f).txt $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl);)
+	sed -e '$$a set_false_path -hold -from [get_ports coef_data_missing]' $(SDC_FUNC) > $(FAULTS)/func_no_match.sdc
+	sed -e '/set_output_delay.*pix_outputs/d' $(SDC_FUNC) > $(FAULTS)/func_unconstrained.sdc
+	@$(foreach f,no_match unconstrained,$(call expect_fail,ci_sdc_$(f),MODE=func SDC_FUNC=$(FAULTS)/func_$(f).sdc INPUT=$(CI_DB) OUTPUT=$(FAULTS)/ci_sdc_$(f).txt $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl);)
+	@echo "selftest: every check failed on its damaged input"
+
+# shell settings for running a stage script by hand: eval "$$(make -s env)"
+ENV_VARS := TOP KIT BUILD PLATFORM THREADS TECH_LEF SET_RC RCX_RULES MACRO_LEFS MACRO_LIBS CELL_LEFS SLOW_LIBS \
+	FAST_LIBS NETLIST DONT_USE_CELLS CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY \
+	GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SDC_FUNC SDC_SHIFT
+env:
+	@$(foreach v,$(ENV_VARS),echo "export $(v)='$(strip $($(v)))'";)
+
+clean-flow:
+	rm -rf $(BUILD)/*.odb $(STAMPS) $(REPORTS) $(LOGS)
+
+FORCE:

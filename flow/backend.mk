@@ -1,0 +1,114 @@
+# -----------------------------------------------------------------------------
+# backend.mk : clock tree, routing, fill, final views and GDS
+# -----------------------------------------------------------------------------
+# Included by the Makefile after its placement stages. PLACED and BACK let
+# the stages run from a copy of the placed database into another folder.
+
+PLACED ?= $(BUILD)/5_3_placed.odb
+BACK   ?= $(BUILD)
+KLAYOUT ?= klayout
+
+BACK_STAMPS  := $(BACK)/stamps
+BACK_LOGS    := $(BACK)/logs
+BACK_REPORTS := $(BACK)/reports
+
+# =============================================================================
+# Settings by stage
+# =============================================================================
+
+# clock tree: the macros' clock leads their registers by this much
+export MACRO_LEAD_PS ?= 40
+CLOCK_LIMITS := flow/checks/clock_tree.toml
+
+# repair after the tree, both corners
+export SETUP_MARGIN_PS ?= 0
+export HOLD_MARGIN_PS  ?= 15
+export REPAIR_TNS_PCT  ?= 100
+
+# routing
+export GRT_ADJUST_M2     ?= 0.30
+export GRT_ADJUST        ?= 0.20
+export DRT_END_ITERATION ?= 64
+
+# fill and stream
+export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export CELL_GDS   := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+BACK_COMMON := flow/common.tcl flow/corners.tcl $(PLATFORM)/checked
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+.PHONY: cts cts_repaired global_route detail_route fill final gds eco clock_check congestion backend
+
+# stage name, script, input, other inputs, settings
+define backend_stage
+$(BACK_STAMPS)/$(1): $(3) $(PLATFORM)/checked FORCE
+	$$(STAMP) $$@ $(2) $(3) $(BACK_COMMON) $(4) -- $(5)
+
+$(BACK)/$(1).odb: $(BACK_STAMPS)/$(1)
+	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
+	@start=$$$$(date +%s); \
+	INPUT=$(3) OUTPUT=$$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(BACK_LOGS)/$(1).log > /dev/null; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BACK_LOGS)/times.txt
+	@test -f $$@
+endef
+
+$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS)))
+$(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(BACK)/6_1_cts.odb,$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT)))
+$(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC),$(GRT_ADJUST_M2) $(GRT_ADJUST)))
+$(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION)))
+$(eval $(call backend_stage,8_filled,flow/fill.tcl,$(BACK)/7_2_detail_route.odb,,$(FILL_CELLS)))
+$(eval $(call backend_stage,9_final,flow/final.tcl,$(BACK)/8_filled.odb,$(SDC_FUNC) $(RCX_RULES),))
+$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(wildcard $(BACK)/9_final.spef),$(HOLD_MARGIN_PS)))
+
+cts:          $(BACK)/6_1_cts.odb
+cts_repaired: $(BACK)/6_2_cts_repaired.odb
+global_route: $(BACK)/7_1_global_route.odb
+detail_route: $(BACK)/7_2_detail_route.odb
+fill:         $(BACK)/8_filled.odb
+final:        $(BACK)/9_final.odb
+gds:          $(BACK)/9_final.gds
+eco:          $(BACK)/eco.odb
+backend:      gds clock_check
+
+# -----------------------------------------------------------------------------
+# Stream
+# -----------------------------------------------------------------------------
+
+$(BACK_STAMPS)/gds: $(BACK)/9_final.odb FORCE
+	$(STAMP) $@ flow/write_gds.py $(BACK)/9_final.def $(TECH_LEF) -- $(CELL_GDS)
+
+$(BACK)/9_final.gds: $(BACK_STAMPS)/gds
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz -r flow/write_gds.py -rd def_file=$(BACK)/9_final.def -rd gds_file=$@ -rd top=$(TOP) \
+		2>&1 | tee $(BACK_LOGS)/gds.log; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(BACK_LOGS)/times.txt
+	@test -f $@
+
+# -----------------------------------------------------------------------------
+# Clock tree check
+# -----------------------------------------------------------------------------
+
+# after repair on placement estimates, and on the routed parasitics
+clock_check: $(BACK_REPORTS)/clock_tree.txt $(BACK_REPORTS)/clock_tree_final.txt
+
+$(BACK_REPORTS)/clock_tree.txt: $(BACK)/6_2_cts_repaired.odb flow/checks/check_clock_tree.py $(CLOCK_LIMITS)
+	@mkdir -p $(BACK_REPORTS)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_clock_tree.py $< --limits $(CLOCK_LIMITS) \
+		--report $(BACK_REPORTS)/clock_tree_table.txt | tee $@.log
+	mv $@.log $@
+
+$(BACK_REPORTS)/clock_tree_final.txt: $(BACK)/9_final.odb flow/checks/check_clock_tree.py $(CLOCK_LIMITS)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_clock_tree.py $< --limits $(CLOCK_LIMITS) \
+		--spef $(BACK)/9_final.spef --report $(BACK_REPORTS)/clock_tree_final_table.txt | tee $@.log
+	mv $@.log $@
+
+# -----------------------------------------------------------------------------
+# Congestion map, when global routing left overflow
+# -----------------------------------------------------------------------------
+
+congestion:
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/congestion_map.py \
+		$(BACK)/7_1_global_route_congested.odb $(BACK_REPORTS)/congestion.rpt

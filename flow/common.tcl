@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# common.tcl : libraries, parasitics and database helpers for every stage
+# -----------------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+proc read_technology {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+}
+
+proc read_slow_libraries {} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+}
+
+proc load_stage {} {
+    read_slow_libraries
+    read_db $::env(INPUT)
+}
+
+# Cells added since the grid was built (buffers, taps, scan flops) take their
+# supplies from the stored global connection rules.
+proc save_stage {} {
+    if {[[ord::get_db_block] findNet VDD] ne "NULL"} { global_connect }
+    write_db $::env(OUTPUT)
+}
+
+# Signal wires take the platform's fitted RC. Clock wires are estimated on M5,
+# because the platform's clock figure (51 ohm/um) is far above M5's 19.
+proc set_parasitic_estimates {} {
+    source $::env(SET_RC)
+    set_wire_rc -clock -layer M5
+}
+
+proc read_func_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+}
+
+proc routing_layers {} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock M4-$::env(MAX_ROUTING_LAYER)
+}
+
+# DONT_USE_CELLS as lib cells, for the resizer
+proc dont_use_cells {} {
+    set cells {}
+    foreach pattern $::env(DONT_USE_CELLS) {
+        foreach cell [get_lib_cells -quiet */$pattern] { lappend cells $cell }
+    }
+    return $cells
+}
+
+proc macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc um {value} { return [ord::microns_to_dbu $value] }

@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing ECO round on the routed database
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+load_corner_stage
+set ::clock_tree_built 1
+read_func_constraints
+routing_layers
+set_dont_use [dont_use_cells]
+
+set reports [file join [file dirname $::env(OUTPUT)] reports]
+file mkdir $reports
+set block [ord::get_db_block]
+
+# The extracted parasitics of the input, one read for each corner.
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "[file rootname $::env(INPUT)].spef"}]
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+set summary [list [slack_summary "before"]]
+
+set violations 0
+foreach corner {slow fast} {
+    foreach side {max min} {
+        if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} { incr violations }
+    }
+}
+
+# =============================================================================
+# Edit
+# =============================================================================
+
+if {$violations} {
+    array set master_of {}
+    array set place_of {}
+    foreach inst [$block getInsts] {
+        set master_of([$inst getName]) [[$inst getMaster] getName]
+        set place_of([$inst getName]) [$inst getLocation]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+    # Only new and resized cells may move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Wires of every net on a new, resized or moved cell are routed again.
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]
+                && $place_of($name) eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr touched }
+        }
+    }
+    puts "eco: wires of $touched nets removed"
+    global_route -end_incremental
+
+    detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    # saved before extraction, which drops the router's patches
+    save_stage
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    lappend summary [slack_summary "after"]
+} else {
+    puts "eco: no setup or hold violation at either corner, nothing edited"
+    save_stage
+}
+
+set handle [open [file join $reports eco.rpt] w]
+puts $handle [join $summary \n]
+close $handle
+puts [join $summary \n]

@@ -1,0 +1,74 @@
+# -----------------------------------------------------------------------------
+# yatton_idct.toml : sign-off configuration of the tile
+# -----------------------------------------------------------------------------
+
+include = "signoff/yatton_idct.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/yatton_idct.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# The technology is the kit's less M8, M9 and their cuts, derived at build
+# time by flow/derive_platform.py.
+[platform]
+lef = [
+    "build/platform/asap7_tech_7m.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis; scan_out is tied low in the RTL"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Feed points on the M7 straps, on a 50 um lattice for each net, with VSS
+# offset 25 um in x and y from VDD, for the core of 374.058 x 311.04 um at
+# (2.16, 2.16). flow/power_sources.py writes them for another outline.
+[power]
+sources.VDD = [
+    ["M7",  27.16,  27.16], ["M7",  77.16,  27.16], ["M7", 127.16,  27.16], ["M7", 177.16,  27.16], ["M7", 227.16,  27.16], ["M7", 277.16,  27.16], ["M7", 327.16,  27.16],
+    ["M7",  27.16,  77.16], ["M7",  77.16,  77.16], ["M7", 127.16,  77.16], ["M7", 177.16,  77.16], ["M7", 227.16,  77.16], ["M7", 277.16,  77.16], ["M7", 327.16,  77.16],
+    ["M7",  27.16, 127.16], ["M7",  77.16, 127.16], ["M7", 127.16, 127.16], ["M7", 177.16, 127.16], ["M7", 227.16, 127.16], ["M7", 277.16, 127.16], ["M7", 327.16, 127.16],
+    ["M7",  27.16, 177.16], ["M7",  77.16, 177.16], ["M7", 127.16, 177.16], ["M7", 177.16, 177.16], ["M7", 227.16, 177.16], ["M7", 277.16, 177.16], ["M7", 327.16, 177.16],
+    ["M7",  27.16, 227.16], ["M7",  77.16, 227.16], ["M7", 127.16, 227.16], ["M7", 177.16, 227.16], ["M7", 227.16, 227.16], ["M7", 277.16, 227.16], ["M7", 327.16, 227.16],
+    ["M7",  27.16, 277.16], ["M7",  77.16, 277.16], ["M7", 127.16, 277.16], ["M7", 177.16, 277.16], ["M7", 227.16, 277.16], ["M7", 277.16, 277.16], ["M7", 327.16, 277.16],
+]
+sources.VSS = [
+    ["M7",  52.16,  52.16], ["M7", 102.16,  52.16], ["M7", 152.16,  52.16], ["M7", 202.16,  52.16], ["M7", 252.16,  52.16], ["M7", 302.16,  52.16], ["M7", 352.16,  52.16],
+    ["M7",  52.16, 102.16], ["M7", 102.16, 102.16], ["M7", 152.16, 102.16], ["M7", 202.16, 102.16], ["M7", 252.16, 102.16], ["M7", 302.16, 102.16], ["M7", 352.16, 102.16],
+    ["M7",  52.16, 152.16], ["M7", 102.16, 152.16], ["M7", 152.16, 152.16], ["M7", 202.16, 152.16], ["M7", 252.16, 152.16], ["M7", 302.16, 152.16], ["M7", 352.16, 152.16],
+    ["M7",  52.16, 202.16], ["M7", 102.16, 202.16], ["M7", 152.16, 202.16], ["M7", 202.16, 202.16], ["M7", 252.16, 202.16], ["M7", 302.16, 202.16], ["M7", 352.16, 202.16],
+    ["M7",  52.16, 252.16], ["M7", 102.16, 252.16], ["M7", 152.16, 252.16], ["M7", 202.16, 252.16], ["M7", 252.16, 252.16], ["M7", 302.16, 252.16], ["M7", 352.16, 252.16],
+    ["M7",  52.16, 302.16], ["M7", 102.16, 302.16], ["M7", 152.16, 302.16], ["M7", 202.16, 302.16], ["M7", 252.16, 302.16], ["M7", 302.16, 302.16], ["M7", 352.16, 302.16],
+]
