@@ -21,6 +21,7 @@ module yatton_idct_tb;
   localparam longint CYCLE_LIMIT    = 30_000_000;
   localparam int     APB_WAIT_LIMIT = 1_000;
   localparam int     POLL_LIMIT     = 20_000;
+  localparam int     ABORT_POLLS    = 100;
 
   // A frame header that overwrites a copy may be taken while the last few
   // pixels of the frame that used it sit in the output skid and flops. The
@@ -905,13 +906,13 @@ module yatton_idct_tb;
     if (!error) fail($sformatf("%s: read of 0x%04h returned %08h without PSLVERR", what, address, data));
   endtask
 
-  task automatic poll_idle(input string what);
+  task automatic poll_idle(input string what, input int limit = POLL_LIMIT);
     logic [31:0] status;
     int          polls;
     polls = 0;
     do begin
       read_ok(REG_STATUS, status, what);
-      if (++polls > POLL_LIMIT) fail($sformatf("%s: STATUS.IDLE still low after %0d reads", what, polls));
+      if (++polls > limit) fail($sformatf("%s: STATUS.IDLE still low after %0d reads", what, polls));
     end while (!status[0]);
   endtask
 
@@ -1249,6 +1250,27 @@ module yatton_idct_tb;
     expect_write(REG_ERROR, 32'h1A, 4'hF, 1'b0, "ERROR");
     expect_read(REG_ERROR, 32'h00, "ERROR after clearing the rest");
     expect_read(REG_ERROR_TAG, 32'h0321, "ERROR_TAG after ERROR is cleared");
+
+    // Two DCT64X64 varblocks, each aborted. The second header can only be
+    // taken once the first abort has freed both pixel halves.
+    manual_beats[0]  = varblock_beat(5'd18, 15'h0640);
+    manual_beats[11] = varblock_beat(5'd18, 15'h0641);
+    manual_beats[22] = frame_beat(1'b0);
+    for (int index = 1; index <= 10; index++) begin
+      manual_beats[index]      = coef_beat(16'(3 * index), 16'(index));
+      manual_beats[index + 11] = coef_beat(16'(index), 16'(-index));
+    end
+    start_stream(1'b1, 23, NO_LIMIT);
+    while (beats_accepted == 0) @(posedge core_clk);
+    poll_idle("after two DCT64X64 aborts", ABORT_POLLS);
+    if (beats_accepted != 23)
+      fail($sformatf("idle after two DCT64X64 aborts with %0d of 23 beats taken", beats_accepted));
+    read_ok(REG_ERROR, value, "ERROR after two DCT64X64 aborts");
+    if ((value & ~ERROR_PARITY) != ERROR_ABORT)
+      fail($sformatf("ERROR after two DCT64X64 aborts: read %08h, expected 00000001 with PARITY free", value));
+    expect_read(REG_ERROR_TAG, 32'h0641, "ERROR_TAG after two DCT64X64 aborts");
+    expect_write(REG_ERROR, 32'h1F, 4'hF, 1'b0, "ERROR");
+    expect_read(REG_STATUS, {29'd0, 1'b0, copy, 1'b1}, "STATUS after two DCT64X64 aborts");
 
     // two commits before one header make one
     expect_write(REG_CONTROL, 32'h1, 4'hF, 1'b0, "CONTROL");
