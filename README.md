@@ -23,16 +23,16 @@ with estimated wire parasitics and ideal clocks, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | see runs/README.rst | placement run, runs/ |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -479.7 ps, TNS -2,734 ns at placement (estimate) | run 04, runs/README.rst |
 | Hold at FF | slack >= 0 | not yet measured (no clock tree) | open |
-| Throughput, sustained workload | <= 4.0 cycles per pixel | 4.034 | `signoff run --only bench`, run `test=workload` |
+| Throughput, sustained workload | <= 4.0 cycles per pixel | 3.937 | bench run `test=workload`, commit 2f8910c |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `python3 model/yatton_model.py` |
-| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | about 214,000 after synthesis | runs/README.rst |
-| SLVT share | <= 25% of cells | see runs/README.rst | flow report |
+| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | about 214,000 after synthesis, 224,297 placed | run 04 |
+| SLVT share | <= 25% of cells | 0% after synthesis | run 04 |
 | Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction | flow/derive_platform.py, flow/checks |
 | Static IR drop | <= 3% per rail | not yet run | open |
-| Testbench | every run passes | 10 of 10 | `signoff run --only bench` |
-| Mutants | bars of `signoff help function` | pass, 6 survivors listed in tb/README.rst | `signoff run --only mutants` |
+| Testbench | every run passes | 10 of 10 | ten runs on commit 2f8910c; `signoff run --only bench` PASS on 870b0bf |
+| Mutants | bars of `signoff help function` | PASS, 6 survivors (tb/README.rst) | `signoff run --only mutants`, commit 05d6a90 |
 | Sign-off | SIGNOFF PASS | not run in full | open |
 
 ## Using the repository
@@ -48,7 +48,6 @@ at build time under `build/`.
 | `make test` | the test command: lock, design, bench and mutants through `signoff`, the model tests, synthesis through global placement with its checks, and `signoff run --early` |
 | `make model` | weight map, vectors, cycle model and model tests |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
-| `make signoff` | every stage to GDS and the full sign-off run (hours) |
 
 CI runs `.ci/run`, which calls `make test`.
 
