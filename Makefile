@@ -59,8 +59,7 @@ export FAST_LIBS  := $(call corner_libs,FF)
 # Synthesis maps to LVT and RVT only: with SLVT offered, ABC's upsizing put
 # 27.6% of the cells on SLVT, over the 25% that the specification allows.
 # Timing repair in placement may still use SLVT.
-SYNTH_VT_LIST := LVT RVT
-SYNTH_LIBS := $(addprefix $(PLATFORM)/lib/,$(notdir $(patsubst %.gz,%,$(filter-out %_SLVT_%,$(SLOW_LIBS)))))
+SYNTH_LIBS := $(addprefix $(PLATFORM)/lib/,$(notdir $(patsubst %.gz,%,$(foreach lib,$(SLOW_LIBS),$(if $(findstring _SLVT_,$(lib)),,$(lib))))))
 
 platform: $(PLATFORM)/checked
 
@@ -110,7 +109,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 synth: $(NETLIST) $(REPORTS)/synth_units.txt
 
 $(STAMPS)/synth: $(PLATFORM)/checked FORCE
-	$(STAMP) $@ flow/synth.tcl $(RTL_FILES) -- $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(SYNTH_VT_LIST) $(ABC_DRIVER) $(ABC_LOAD_FF)
+	$(STAMP) $@ flow/synth.tcl $(RTL_FILES) -- $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS) $(notdir $(SYNTH_LIBS)) $(ABC_DRIVER) $(ABC_LOAD_FF)
 
 $(NETLIST): $(STAMPS)/synth $(SYNTH_LIBS)
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
@@ -127,10 +126,12 @@ $(REPORTS)/synth_units.txt: $(NETLIST) flow/report_synth.py
 # Physical flow through placement
 # =============================================================================
 
-# The core is sized from the synthesized area unless CORE_WIDTH and
-# CORE_HEIGHT are given (the plan's trial outline is 326 x 272).
-export CORE_WIDTH       ?=
-export CORE_HEIGHT      ?=
+# The outline is fixed, so that the supply feed lattice of the sign-off
+# configuration stays on it. It came from the rule (macros plus synthesized
+# cells, 27,182 um2, over 0.56 at an aspect of 1.2); with CORE_WIDTH and
+# CORE_HEIGHT set empty the floorplan applies the rule afresh.
+export CORE_WIDTH       ?= 381.024
+export CORE_HEIGHT      ?= 317.52
 export CORE_UTILIZATION ?= 0.56
 export CORE_ASPECT      ?= 1.2
 export PLACE_DENSITY ?= 0.45
@@ -206,23 +207,24 @@ $(REPORTS)/congestion.rpt: $(BUILD)/5_3_placed.odb flow/congestion.tcl $(COMMON)
 checks: $(REPORTS)/floorplan_check.txt
 
 $(REPORTS)/floorplan_check.txt: $(BUILD)/5_3_placed.odb flow/checks/check_floorplan.py signoff/yatton_idct.toml
-	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $< | tee $@.log
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $< --netlist $(NETLIST) | tee $@.log
 	mv $@.log $@
 
 # -----------------------------------------------------------------------------
 # CI: synthesis through global placement, then the checks that must hold there
 # -----------------------------------------------------------------------------
 
-CI_DB := $(BUILD)/5_1_global_place.odb
 
 # Timing-driven placement takes about 20 minutes at 200,000 cells, so CI
 # places for wire length only, in a build folder of its own; its checks do
 # not depend on slack.
 CI_BUILD ?= build/flow/ci
+CI_DB    := $(CI_BUILD)/5_1_global_place.odb
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory ci-checks BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0; \
+	$(MAKE) --no-print-directory $(CI_DB) BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0; \
+	$(MAKE) --no-print-directory -j3 ci-checks BUILD=$(CI_BUILD) GPL_TIMING_DRIVEN=0; \
 	echo "ci: synthesis to global placement and checks in $$(( $$(date +%s) - start )) s"
 
 ci-checks: $(REPORTS)/ci_func.txt $(REPORTS)/ci_shift.txt $(REPORTS)/ci_floorplan.txt
@@ -234,17 +236,25 @@ $(REPORTS)/ci_%.txt: $(CI_DB) flow/checks/ci_checks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	@test -f $@
 
 $(REPORTS)/ci_floorplan.txt: $(CI_DB) flow/checks/check_floorplan.py signoff/yatton_idct.toml
-	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $< | tee $@.log
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $< \
+		--global-placement --netlist $(NETLIST) | tee $@.log
 	mv $@.log $@
 
 # =============================================================================
 # Layout picture
 # =============================================================================
 
-picture: runs/placed.png
+picture: runs/layout_placed.png
 
-runs/placed.png: $(BUILD)/5_3_placed.odb flow/save_image.py
+runs/layout_placed.png: $(BUILD)/5_3_placed.odb flow/save_image.py
 	$(OPENROAD) -no_init -no_splash -exit -python flow/save_image.py $< $@ 0.5
+
+# =============================================================================
+# Scan chains, clock tree, routing and GDS
+# =============================================================================
+
+include flow/scan.mk
+include flow/backend.mk
 
 # -----------------------------------------------------------------------------
 # Check tests: every check must fail on a damaged input
@@ -252,23 +262,115 @@ runs/placed.png: $(BUILD)/5_3_placed.odb flow/save_image.py
 
 FAULTS := $(BUILD)/faults
 PLATFORM_FAULTS := extra_via_removed width_changed m8_kept via_rc_kept rc_value_changed rcx_table_changed rcx_level_kept
-LAYOUT_FAULTS   := macro_overlap macro_orientation macro_off_grid pin_side halo_intrusion loose_supply
 
-# expect_fail NAME COMMAND: the command must exit non-zero
-expect_fail = if $(2) > $(FAULTS)/$(1).log 2>&1; then echo "selftest: $(1) passed a damaged input"; exit 1; \
-	else echo "selftest: $(1) caught: $$(grep -m1 -E '^FAIL|Error|error' $(FAULTS)/$(1).log)"; fi
+# fault=item: the check item (a regular expression, dots for spaces) that
+# must fail on the fault
+FLOORPLAN_FAULTS := macro_overlap=macro.overlap macro_orientation=macro.P0.*orientation.R90 \
+	macro_off_grid=macro.L3.*off.the.M4.tracks pin_side=pin.sides halo_intrusion=macro.halos \
+	loose_supply=supply.pins.connected
+CI_LAYOUT_FAULTS := macro_overlap=macros macro_off_grid=macros loose_supply=supply.pins.connected
+CI_SDC_FAULTS    := no_match=func:.SDC.reads unconstrained=func:.(check_setup|unconstrained.endpoints)
 
-selftest: $(PLATFORM)/checked $(BUILD)/5_3_placed.odb $(CI_DB)
+fault_name = $(word 1,$(subst =, ,$(1)))
+fault_item = $(word 2,$(subst =, ,$(1)))
+
+# expect_fail NAME ITEM COMMAND: the command must fail, and on that item
+expect_fail = if $(3) > $(FAULTS)/$(1).log 2>&1; then echo "selftest: $(1) passed a damaged input"; exit 1; fi; \
+	if ! grep -E -m1 "^FAIL +$(2)" $(FAULTS)/$(1).log; then echo "selftest: $(1) failed, but not on $(2)"; exit 1; fi
+
+selftest: $(PLATFORM)/checked $(BUILD)/5_3_placed.odb $(BUILD)/5_1_global_place.odb
 	@mkdir -p $(FAULTS)
 	$(PYTHON) flow/checks/damage_platform.py $(PLATFORM) $(FAULTS)/platform > /dev/null
-	@$(foreach f,$(PLATFORM_FAULTS),$(call expect_fail,platform_$(f),$(PYTHON) flow/checks/check_platform.py --kit $(KIT) --derived $(FAULTS)/platform/$(f));)
+	@$(foreach f,$(PLATFORM_FAULTS),$(call expect_fail,platform_$(f),,\
+		$(PYTHON) flow/checks/check_platform.py --kit $(KIT) --derived $(FAULTS)/platform/$(f));)
 	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/make_faults.py $(BUILD)/5_3_placed.odb $(FAULTS)/layout > /dev/null
-	@$(foreach f,$(LAYOUT_FAULTS),$(call expect_fail,floorplan_$(f),$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $(FAULTS)/layout/$(f).odb);)
-	@$(foreach f,macro_overlap macro_off_grid loose_supply,$(call expect_fail,ci_$(f),MODE=func INPUT=$(FAULTS)/layout/$(f).odb OUTPUT=$(FAULTS)/ci_$(f).txt $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl);)
+	@$(foreach f,$(FLOORPLAN_FAULTS),$(call expect_fail,floorplan_$(call fault_name,$(f)),$(call fault_item,$(f)),\
+		$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $(FAULTS)/layout/$(call fault_name,$(f)).odb \
+		--netlist $(NETLIST));)
+	@$(foreach f,$(CI_LAYOUT_FAULTS),$(call expect_fail,ci_$(call fault_name,$(f)),$(call fault_item,$(f)),\
+		MODE=func INPUT=$(FAULTS)/layout/$(call fault_name,$(f)).odb OUTPUT=$(FAULTS)/ci_$(call fault_name,$(f)).txt \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl);)
 	sed -e '$$a set_false_path -hold -from [get_ports coef_data_missing]' $(SDC_FUNC) > $(FAULTS)/func_no_match.sdc
 	sed -e '/set_output_delay.*pix_outputs/d' $(SDC_FUNC) > $(FAULTS)/func_unconstrained.sdc
-	@$(foreach f,no_match unconstrained,$(call expect_fail,ci_sdc_$(f),MODE=func SDC_FUNC=$(FAULTS)/func_$(f).sdc INPUT=$(CI_DB) OUTPUT=$(FAULTS)/ci_sdc_$(f).txt $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl);)
+	@$(foreach f,$(CI_SDC_FAULTS),$(call expect_fail,ci_sdc_$(call fault_name,$(f)),$(call fault_item,$(f)),\
+		MODE=func SDC_FUNC=$(FAULTS)/func_$(call fault_name,$(f)).sdc INPUT=$(BUILD)/5_1_global_place.odb OUTPUT=$(FAULTS)/ci_sdc_$(call fault_name,$(f)).txt \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl);)
 	@echo "selftest: every check failed on its damaged input"
+
+# =============================================================================
+# Model
+# =============================================================================
+
+MODEL_BUILD := build/model
+
+.PHONY: model weight-map cases cycles tolerance model-test cases-check
+
+model: weight-map cases cycles model-test
+
+weight-map:
+	$(PYTHON) model/weight_map.py --package rtl/weight_map_pkg.sv
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cycles:
+	@mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/cycle_model.py --out $(MODEL_BUILD)/cycles.txt
+
+tolerance:
+	@mkdir -p $(MODEL_BUILD)
+	$(PYTHON) model/yatton_model.py | tee $(MODEL_BUILD)/model_report.txt
+
+model-test:
+	for test in model/test_*.py; do $(PYTHON) $$test || exit 1; done
+
+# the committed vectors and weight map equal what the generators write now
+cases-check:
+	rm -rf $(MODEL_BUILD)/cases
+	$(PYTHON) model/gen_cases.py --out $(MODEL_BUILD)/cases > /dev/null
+	diff -r $(MODEL_BUILD)/cases tests/cases
+	$(PYTHON) model/weight_map.py --package $(MODEL_BUILD)/weight_map_pkg.sv > /dev/null
+	diff $(MODEL_BUILD)/weight_map_pkg.sv rtl/weight_map_pkg.sv
+	$(PYTHON) model/gen_constants.py $(MODEL_BUILD)/butterfly_constants_pkg.sv
+	diff $(MODEL_BUILD)/butterfly_constants_pkg.sv rtl/butterfly_constants_pkg.sv
+
+# =============================================================================
+# Test: what CI runs on every landing
+# =============================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+CONFIG       := signoff/yatton_idct.toml
+
+.PHONY: test test-function test-early
+
+test:
+	$(SIGNOFF) lock
+	$(MAKE) --no-print-directory model-test cases-check tolerance
+	$(MAKE) --no-print-directory -j2 test-function ci
+	$(MAKE) --no-print-directory test-early
+	@echo "test: every step passed"
+
+test-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+test-early: $(CI_DB)
+	$(SIGNOFF) run $(CONFIG) --early $(CI_DB) --out build/signoff/ci-early
+
+# =============================================================================
+# Sign-off: the build to GDS, the project's own checks, then the command
+# =============================================================================
+
+.PHONY: signoff own-checks
+
+own-checks: checks final_check clock_check scan-shift four-state scan-selftest selftest
+
+# Both parts always run; either one failing fails the target.
+signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "signoff: a project check failed"; }; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # shell settings for running a stage script by hand: eval "$$(make -s env)"
 ENV_VARS := TOP KIT BUILD PLATFORM THREADS TECH_LEF SET_RC RCX_RULES MACRO_LEFS MACRO_LIBS CELL_LEFS SLOW_LIBS \

@@ -4,7 +4,7 @@
 # Included by the Makefile after its placement stages. PLACED and BACK let
 # the stages run from a copy of the placed database into another folder.
 
-PLACED ?= $(BUILD)/5_3_placed.odb
+PLACED ?= $(SCAN_DB)
 BACK   ?= $(BUILD)
 KLAYOUT ?= klayout
 
@@ -24,6 +24,7 @@ CLOCK_LIMITS := flow/checks/clock_tree.toml
 export SETUP_MARGIN_PS ?= 0
 export HOLD_MARGIN_PS  ?= 15
 export REPAIR_TNS_PCT  ?= 100
+export REPAIR_MAX_PASSES ?= 8
 
 # routing
 export GRT_ADJUST_M2     ?= 0.30
@@ -40,7 +41,7 @@ BACK_COMMON := flow/common.tcl flow/corners.tcl $(PLATFORM)/checked
 # Stages
 # =============================================================================
 
-.PHONY: cts cts_repaired global_route detail_route fill final gds eco clock_check congestion backend
+.PHONY: cts cts_repaired global_route detail_route fill final gds eco clock_check final_check congestion backend
 
 # stage name, script, input, other inputs, settings
 define backend_stage
@@ -56,12 +57,12 @@ $(BACK)/$(1).odb: $(BACK_STAMPS)/$(1)
 endef
 
 $(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS)))
-$(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(BACK)/6_1_cts.odb,$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT)))
+$(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(BACK)/6_1_cts.odb,$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES)))
 $(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC),$(GRT_ADJUST_M2) $(GRT_ADJUST)))
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION)))
 $(eval $(call backend_stage,8_filled,flow/fill.tcl,$(BACK)/7_2_detail_route.odb,,$(FILL_CELLS)))
 $(eval $(call backend_stage,9_final,flow/final.tcl,$(BACK)/8_filled.odb,$(SDC_FUNC) $(RCX_RULES),))
-$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(wildcard $(BACK)/9_final.spef),$(HOLD_MARGIN_PS)))
+$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(BACK)/9_final.spef,$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
 
 cts:          $(BACK)/6_1_cts.odb
 cts_repaired: $(BACK)/6_2_cts_repaired.odb
@@ -69,7 +70,7 @@ global_route: $(BACK)/7_1_global_route.odb
 detail_route: $(BACK)/7_2_detail_route.odb
 fill:         $(BACK)/8_filled.odb
 final:        $(BACK)/9_final.odb
-gds:          $(BACK)/9_final.gds
+gds:          $(BACK)/eco.gds
 eco:          $(BACK)/eco.odb
 backend:      gds clock_check
 
@@ -77,12 +78,12 @@ backend:      gds clock_check
 # Stream
 # -----------------------------------------------------------------------------
 
-$(BACK_STAMPS)/gds: $(BACK)/9_final.odb FORCE
-	$(STAMP) $@ flow/write_gds.py $(BACK)/9_final.def $(TECH_LEF) -- $(CELL_GDS)
+$(BACK_STAMPS)/gds: $(BACK)/eco.odb FORCE
+	$(STAMP) $@ flow/write_gds.py $(BACK)/eco.def $(TECH_LEF) -- $(CELL_GDS)
 
-$(BACK)/9_final.gds: $(BACK_STAMPS)/gds
+$(BACK)/eco.gds: $(BACK_STAMPS)/gds
 	@start=$$(date +%s); \
-	$(KLAYOUT) -zz -r flow/write_gds.py -rd def_file=$(BACK)/9_final.def -rd gds_file=$@ -rd top=$(TOP) \
+	$(KLAYOUT) -zz -r flow/write_gds.py -rd def_file=$(BACK)/eco.def -rd gds_file=$@ -rd top=$(TOP) \
 		2>&1 | tee $(BACK_LOGS)/gds.log; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(BACK_LOGS)/times.txt
 	@test -f $@
@@ -103,6 +104,17 @@ $(BACK_REPORTS)/clock_tree.txt: $(BACK)/6_2_cts_repaired.odb flow/checks/check_c
 $(BACK_REPORTS)/clock_tree_final.txt: $(BACK)/9_final.odb flow/checks/check_clock_tree.py $(CLOCK_LIMITS)
 	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_clock_tree.py $< --limits $(CLOCK_LIMITS) \
 		--spef $(BACK)/9_final.spef --report $(BACK_REPORTS)/clock_tree_final_table.txt | tee $@.log
+	mv $@.log $@
+
+# -----------------------------------------------------------------------------
+# Floorplan, grid, Vt and scan targets on the sign-off database
+# -----------------------------------------------------------------------------
+
+final_check: $(BACK_REPORTS)/final_floorplan_check.txt
+
+$(BACK_REPORTS)/final_floorplan_check.txt: $(BACK)/eco.odb flow/checks/check_floorplan.py signoff/yatton_idct.toml
+	@mkdir -p $(BACK_REPORTS)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_floorplan.py $< --netlist $(NETLIST) | tee $@.log
 	mv $@.log $@
 
 # -----------------------------------------------------------------------------

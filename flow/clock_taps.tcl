@@ -64,7 +64,10 @@ proc arrival_of {iterm} {
     return $value
 }
 
+# mean of the values that are not empty (a pin with no clock arrival)
 proc mean {values} {
+    set values [lsearch -all -inline -not -exact $values ""]
+    if {![llength $values]} { return "" }
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
@@ -180,9 +183,11 @@ proc macro_clock_buffer {macro} {
 # the previous round's error.
 proc balance_clock {port gated macros lead handle} {
     set block [ord::get_db_block]
-    set tolerance 8.0
+    # A gate moves only for a clear gain on a short stub, because every gate
+    # tap loads the trunk that all other registers share.
+    set tolerance [expr {[llength $macros] ? 8.0 : 20.0}]
     set distance_weight 0.05
-    set max_tap_um [expr {[llength $macros] ? 150.0 : 80.0}]
+    set max_tap_um [expr {[llength $macros] ? 150.0 : 40.0}]
     # M5 in kohm and fF per um; the far end's load in fF
     set wire_r 0.0193
     set wire_c 0.1716
@@ -234,6 +239,7 @@ proc balance_clock {port gated macros lead handle} {
         foreach sink $sinks {
             lassign $sink kind iterm group end
             set group_mean [mean [lmap pin $group { arrival_of $pin }]]
+            if {$group_mean eq ""} continue
             if {$kind eq "gate"} {
                 set now [arrival_of $iterm]
                 set target [expr {$reference - ($group_mean - $now)}]
@@ -276,7 +282,7 @@ proc balance_clock {port gated macros lead handle} {
                 }
             }
             if {$best eq "" || $best eq [$iterm getNet]} continue
-            if {$now ne "" && abs($best_guess - $target) >= abs($now - $target) - $tolerance / 2} continue
+            if {$now ne "" && abs($best_guess - $target) >= abs($now - $target) - 0.75 * $tolerance} continue
             $iterm disconnect
             $iterm connect $best
             if {$kind eq "macro"} { [$iterm getInst] setLocation {*}$best_place }
@@ -284,6 +290,7 @@ proc balance_clock {port gated macros lead handle} {
             incr moved
         }
         puts $handle [format "  round %d: ungated mean %.1f ps, %d moved" $round $reference $moved]
+        flush $handle
         if {!$moved} break
     }
 
@@ -295,6 +302,7 @@ proc balance_clock {port gated macros lead handle} {
     foreach sink $sinks {
         lassign $sink kind iterm group end
         set group_mean [mean [lmap pin $group { arrival_of $pin }]]
+        if {$group_mean eq ""} continue
         set key [$iterm getName]
         if {$kind eq "gate"} {
             set now [arrival_of $iterm]
@@ -319,6 +327,7 @@ proc balance_clock {port gated macros lead handle} {
         lassign $sink kind iterm group end
         if {$end eq ""} { set end $iterm }
         set group_mean [mean [lmap pin $group { arrival_of $pin }]]
+        if {$group_mean eq ""} continue
         set now [arrival_of $end]
         set offset [expr {$kind eq "gate" ? $group_mean - $reference : $now - $group_mean}]
         puts $handle [format "  %-6s %-56s %8.1f %8.1f %+8.1f" $kind [string map {\\ {}} [$end getName]] \

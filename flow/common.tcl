@@ -37,6 +37,14 @@ proc read_func_constraints {} {
     read_sdc $::env(SDC_FUNC)
 }
 
+# Placement and repair read func.sdc with scan_en left free, so that its
+# 30,000 loads get a buffer tree and shift paths are repaired too; the
+# sign-off modes hold it by case analysis.
+proc read_flow_constraints {} {
+    read_sdc $::env(SDC_FUNC)
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc routing_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock M4-$::env(MAX_ROUTING_LAYER)

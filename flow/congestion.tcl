@@ -11,7 +11,7 @@ routing_layers
 # the kit's own global route adjustment
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set dir [file dirname $::env(OUTPUT)]
-global_route -allow_congestion -congestion_iterations 30 -verbose \
+global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $dir/congestion_markers.rpt
 
 estimate_parasitics -global_routing

@@ -15,6 +15,28 @@ proc load_corner_stage {} {
     read_db $::env(INPUT)
 }
 
+# The flattened netlist keeps its hierarchy's slashes inside instance and
+# net names, and read_spef takes the SPEF divider as hierarchy, so it found
+# under a tenth of the nets. The SPEF's divider is changed to | and the file
+# is read with that divider, once for each corner.
+proc read_flat_spef {spef} {
+    exec sed -i {1,40s/^\*DIVIDER \/$/*DIVIDER |/} $spef
+    sta::set_path_divider |
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    sta::set_path_divider /
+}
+
+# RC from the routed wires, written to the SPEF and read for both corners
+proc extract_routed_parasitics {spef} {
+    if {![info exists ::process_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_flat_spef $spef
+}
+
 # one line a corner: setup and hold WNS and TNS in ps
 proc slack_summary {label} {
     set lines {}

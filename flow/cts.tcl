@@ -38,6 +38,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
+# Buffers and nets named after a gated clock net hold its slash escaped,
+# which no SPEF reader matches again, so the slash becomes an underscore.
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first "\\/" $name] >= 0} { $object rename [string map {"\\/" _} $name] }
+}
+
 # The port nets run from the pins to the roots unbuffered.
 repair_clock_nets
 detailed_placement

@@ -14,10 +14,24 @@ set reports [file join [file dirname $::env(OUTPUT)] reports]
 file mkdir $reports
 set block [ord::get_db_block]
 
-# The extracted parasitics of the input, one read for each corner.
-set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "[file rootname $::env(INPUT)].spef"}]
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+# Existing nets take the final stage's extracted parasitics, and new nets
+# the flow's wire RC. Extracting here would drop the router's patches.
+set_parasitic_estimates
+read_flat_spef [file rootname $::env(INPUT)].spef
 set summary [list [slack_summary "before"]]
+
+# DEF and netlist of the sign-off database, written before any extraction
+proc write_views {} {
+    set stem [file rootname $::env(OUTPUT)]
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+        }
+    }
+    write_def $stem.def
+    write_verilog -remove_cells $physical $stem.v
+}
 
 set violations 0
 foreach corner {slow fast} {
@@ -79,12 +93,13 @@ if {$violations} {
 
     # saved before extraction, which drops the router's patches
     save_stage
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_views
+    extract_routed_parasitics [file join $reports eco.spef]
     lappend summary [slack_summary "after"]
 } else {
     puts "eco: no setup or hold violation at either corner, nothing edited"
     save_stage
+    write_views
 }
 
 set handle [open [file join $reports eco.rpt] w]

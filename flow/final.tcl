@@ -32,10 +32,8 @@ write_verilog -remove_cells $physical $stem.v
 # Parasitics
 # =============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stem.spef
-foreach corner {slow fast} { read_spef -corner $corner $stem.spef }
+extract_routed_parasitics $stem.spef
+report_parasitic_annotation
 
 # =============================================================================
 # Reports

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage
-read_func_constraints
+read_flow_constraints
 set_parasitic_estimates
 routing_layers
 set_dont_use [dont_use_cells]

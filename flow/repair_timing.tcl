@@ -24,8 +24,14 @@ set summary [list [slack_summary "after tree"]]
 
 # repair_timing prints a progress line only every few hundred moves unless
 # -verbose is given, so a quiet log is not a stalled run.
+# scan_en is held low by case analysis here, so repair_design would leave
+# its fanout of every scan flop unbuffered. It switches in shift mode, so
+# its net is repaired with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) -verbose
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+    -max_passes $::env(REPAIR_MAX_PASSES) -verbose
 lappend summary [slack_summary "after setup repair"]
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30 -verbose

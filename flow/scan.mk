@@ -2,20 +2,21 @@
 # scan.mk : scan stitching, shift test and four-state reset test
 # -----------------------------------------------------------------------------
 
-SCAN         := build/scan
+SCAN         := $(BUILD)/scan
 SCAN_STAMPS  := $(SCAN)/stamps
 SCAN_INPUT   ?= $(BUILD)/5_3_placed.odb
 SCAN_DB      := $(SCAN)/$(TOP)_stitched.odb
 SCAN_CHAINS  := $(SCAN)/chains.txt
 SCAN_ORDER   := $(SCAN)/chain_order.txt
 SCAN_NETLIST := $(SCAN)/$(TOP)_stitched.v
+SCAN_CHECK   ?= $(SCAN_DB)
 SIM_THREADS  ?= $(THREADS)
 
 SHIFT_SIM      = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
                  --order $(SCAN_ORDER) --threads $(SIM_THREADS)
 FOUR_STATE_SIM = $(PYTHON) scripts/four_state_sim.py --netlist $(NETLIST)
 
-.PHONY: scan-stitch scan-shift four-state scan-selftest
+.PHONY: scan-stitch scan-check scan-shift four-state scan-selftest
 
 # =============================================================================
 # Stitching
@@ -32,6 +33,11 @@ $(SCAN_DB): $(SCAN_STAMPS)/stitch
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -python flow/scan_stitch.py \
 	    $(SCAN_INPUT) $@ --report $(SCAN_CHAINS) --order $(SCAN_ORDER) --verilog $(SCAN_NETLIST) \
 	    $(if $(wildcard $(NETLIST)),--netlist $(NETLIST)) 2>&1 | tee $(SCAN)/stitch.log
+
+# Traces the chains of a later database, after repair or the clock tree
+scan-check: $(SCAN_DB)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/scan_stitch.py $(SCAN_CHECK) --check $(SCAN_CHAINS) \
+	    2>&1 | tee $(SCAN)/check.log | tail -2
 
 # =============================================================================
 # Simulations

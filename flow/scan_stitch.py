@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # scan_stitch.py : stitch the scan flops into chains by placement
 # -----------------------------------------------------------------------------
-"""openroad -python flow/scan_stitch.py INPUT OUTPUT --report FILE [--verilog FILE]"""
+"""openroad -python flow/scan_stitch.py INPUT OUTPUT --report FILE [--verilog FILE]
+openroad -python flow/scan_stitch.py INPUT --check FILE"""
 
 import argparse
 import math
@@ -278,12 +279,12 @@ def output_net(block, flop):
     return net
 
 
-def trace_chain(block, index):
+def trace_chain(block, index, limit):
     """Flops met from scan_in[index] along SI pins until scan_out[index],
     or None if the walk breaks off."""
     net = port_net(block, f"scan_in[{index}]")
     count = 0
-    while net is not None and count <= len(block.getInsts()):
+    while net is not None and count <= limit:
         if drives_port(net, f"scan_out[{index}]"):
             return count
         scan_inputs = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"
@@ -319,8 +320,9 @@ def distance(a, b):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("input")
-    parser.add_argument("output")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("output", nargs="?")
+    parser.add_argument("--report")
+    parser.add_argument("--check", help="chain report to hold a stitched database to")
     parser.add_argument("--order", help="one line per flop: chain, position, instance")
     parser.add_argument("--verilog", help="netlist of the stitched database")
     parser.add_argument("--netlist", help="synthesized netlist, for synchronizer paths")
@@ -331,6 +333,10 @@ def main():
     design.readDb(args.input)
     block = design.getBlock()
     microns = block.getDbUnitsPerMicron()
+    if args.check:
+        return check(block, args.check)
+    if not args.output or not args.report:
+        sys.exit("scan_stitch: OUTPUT and --report are needed to stitch")
 
     # Flops and domains
     prefixes = synchronizer_prefixes(block, args.netlist)
@@ -437,7 +443,7 @@ def main():
         for end in (flops[0], flops[-1]):
             if in_synchronizer(end.getName(), prefixes):
                 error(f"chain ends on synchronizer stage {plain(end.getName())}")
-        traced = trace_chain(block, index)
+        traced = trace_chain(block, index, len(flops) + 1)
         if traced != len(flops):
             error(f"chain {index} traces to {traced} flops in the database, {len(flops)} were stitched")
 
@@ -453,6 +459,25 @@ def main():
     design.writeDb(args.output)
     if args.verilog:
         design.evalTclString(f"write_verilog {args.verilog}")
+    return finish()
+
+
+def check(block, report):
+    """Traces every chain of an already stitched database, for example after
+    repair or the clock tree, and compares it with the chain report."""
+    lengths = {}
+    with open(report) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                fields = line.split()
+                lengths[int(fields[0])] = int(fields[2])
+    if sorted(lengths) != list(range(CORE_CHAINS + 1)):
+        error(f"{report} does not list chains 0 to {CORE_CHAINS}")
+    for index, length in sorted(lengths.items()):
+        traced = trace_chain(block, index, length + 1)
+        print(f"scan_stitch: chain {index:2d} length {length:5d} traced {traced}")
+        if traced != length:
+            error(f"chain {index} traces to {traced} flops, the report gives {length}")
     return finish()
 
 

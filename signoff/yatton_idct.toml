@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/yatton_idct.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/eco.odb"
+gds   = "build/flow/eco.gds"
 
 # The technology is the kit's less M8, M9 and their cuts, derived at build
 # time by flow/derive_platform.py.
@@ -53,16 +53,16 @@ reason = "scan flops are swapped in and chains stitched after synthesis; scan_ou
 # -----------------------------------------------------------------------------
 
 # Feed points on the M7 straps, on a 50 um lattice for each net, with VSS
-# offset 25 um in x and y from VDD, for the core of 374.058 x 311.04 um at
+# offset 25 um in x and y from VDD, for the core of 381.024 x 317.52 um at
 # (2.16, 2.16). flow/power_sources.py writes them for another outline.
 [power]
 sources.VDD = [
-    ["M7",  27.16,  27.16], ["M7",  77.16,  27.16], ["M7", 127.16,  27.16], ["M7", 177.16,  27.16], ["M7", 227.16,  27.16], ["M7", 277.16,  27.16], ["M7", 327.16,  27.16],
-    ["M7",  27.16,  77.16], ["M7",  77.16,  77.16], ["M7", 127.16,  77.16], ["M7", 177.16,  77.16], ["M7", 227.16,  77.16], ["M7", 277.16,  77.16], ["M7", 327.16,  77.16],
-    ["M7",  27.16, 127.16], ["M7",  77.16, 127.16], ["M7", 127.16, 127.16], ["M7", 177.16, 127.16], ["M7", 227.16, 127.16], ["M7", 277.16, 127.16], ["M7", 327.16, 127.16],
-    ["M7",  27.16, 177.16], ["M7",  77.16, 177.16], ["M7", 127.16, 177.16], ["M7", 177.16, 177.16], ["M7", 227.16, 177.16], ["M7", 277.16, 177.16], ["M7", 327.16, 177.16],
-    ["M7",  27.16, 227.16], ["M7",  77.16, 227.16], ["M7", 127.16, 227.16], ["M7", 177.16, 227.16], ["M7", 227.16, 227.16], ["M7", 277.16, 227.16], ["M7", 327.16, 227.16],
-    ["M7",  27.16, 277.16], ["M7",  77.16, 277.16], ["M7", 127.16, 277.16], ["M7", 177.16, 277.16], ["M7", 227.16, 277.16], ["M7", 277.16, 277.16], ["M7", 327.16, 277.16],
+    ["M7",  27.16,  27.16], ["M7",  77.16,  27.16], ["M7", 127.16,  27.16], ["M7", 177.16,  27.16], ["M7", 227.16,  27.16], ["M7", 277.16,  27.16], ["M7", 327.16,  27.16], ["M7", 377.16,  27.16],
+    ["M7",  27.16,  77.16], ["M7",  77.16,  77.16], ["M7", 127.16,  77.16], ["M7", 177.16,  77.16], ["M7", 227.16,  77.16], ["M7", 277.16,  77.16], ["M7", 327.16,  77.16], ["M7", 377.16,  77.16],
+    ["M7",  27.16, 127.16], ["M7",  77.16, 127.16], ["M7", 127.16, 127.16], ["M7", 177.16, 127.16], ["M7", 227.16, 127.16], ["M7", 277.16, 127.16], ["M7", 327.16, 127.16], ["M7", 377.16, 127.16],
+    ["M7",  27.16, 177.16], ["M7",  77.16, 177.16], ["M7", 127.16, 177.16], ["M7", 177.16, 177.16], ["M7", 227.16, 177.16], ["M7", 277.16, 177.16], ["M7", 327.16, 177.16], ["M7", 377.16, 177.16],
+    ["M7",  27.16, 227.16], ["M7",  77.16, 227.16], ["M7", 127.16, 227.16], ["M7", 177.16, 227.16], ["M7", 227.16, 227.16], ["M7", 277.16, 227.16], ["M7", 327.16, 227.16], ["M7", 377.16, 227.16],
+    ["M7",  27.16, 277.16], ["M7",  77.16, 277.16], ["M7", 127.16, 277.16], ["M7", 177.16, 277.16], ["M7", 227.16, 277.16], ["M7", 277.16, 277.16], ["M7", 327.16, 277.16], ["M7", 377.16, 277.16],
 ]
 sources.VSS = [
     ["M7",  52.16,  52.16], ["M7", 102.16,  52.16], ["M7", 152.16,  52.16], ["M7", 202.16,  52.16], ["M7", 252.16,  52.16], ["M7", 302.16,  52.16], ["M7", 352.16,  52.16],

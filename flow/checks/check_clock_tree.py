@@ -43,7 +43,13 @@ def open_design(args):
     tcl(f"read_sdc {args.sdc}")
     tcl("set_propagated_clock [all_clocks]")
     if args.spef:
+        # The flow writes its SPEF with the divider | (flow/corners.tcl).
+        with open(args.spef) as handle:
+            header = [next(handle, "") for _ in range(40)]
+        divider = next((line.split()[1] for line in header if line.startswith("*DIVIDER")), "/")
+        tcl(f"sta::set_path_divider {{{divider}}}")
         tcl(f"read_spef {args.spef}")
+        tcl("sta::set_path_divider /")
     else:
         tcl(f"source {os.environ['SET_RC']}")
         tcl("set_wire_rc -clock -layer M5")

@@ -205,7 +205,7 @@ def check_macros(geometry, block, tech):
     return macros
 
 
-def check_halos(geometry, block, macros):
+def check_halos(geometry, block, macros, legalized):
     halo = int(round(HALO_UM * geometry.dbu))
     boxes = [(m.getBBox().xMin() - halo, m.getBBox().yMin() - halo,
               m.getBBox().xMax() + halo, m.getBBox().yMax() + halo, m.getName()) for m in macros]
@@ -222,8 +222,11 @@ def check_halos(geometry, block, macros):
             if box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax():
                 intruders.append((inst.getName(), name))
                 break
-    item(not intruders, "macro halos", f"{HALO_UM} um; {len(intruders)} cells inside"
-         + (f", first {intruders[0][0]} at {intruders[0][1]}" if intruders else ""))
+    if legalized:
+        item(not intruders, "macro halos", f"{HALO_UM} um; {len(intruders)} cells inside"
+             + (f", first {intruders[0][0]} at {intruders[0][1]}" if intruders else ""))
+    else:
+        print(f"NOTE  macro halos  not judged before legalization ({len(intruders)} cells inside for now)")
     item(unplaced == 0, "cells placed", f"{unplaced} unplaced")
     soft = [b for b in block.getBlockages() if b.isSoft()]
     item(len(soft) >= 8, "channel mouth blockages", f"{len(soft)} soft blockages")
@@ -349,6 +352,19 @@ def check_sources(geometry, block, config):
              f"{len(points)} points on {name} straps; off the straps: {' '.join(missing[:4])}")
 
 
+def check_supplies(block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getName() != ("VDD" if kind == "POWER" else "VSS"):
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    item(not loose, "supply pins connected", f"{len(loose)} loose" + (f", first {loose[0]}" if loose else ""))
+
+
 def check_cells(block):
     counts = {"SL": 0, "L": 0, "R": 0}
     cells = 0
@@ -428,6 +444,8 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--config", default="signoff/yatton_idct.toml")
     parser.add_argument("--netlist", default="build/flow/synth/yatton_idct.v")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is not legalized yet: cells in the halos are not judged")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -439,11 +457,12 @@ def main():
     check_outline(geometry)
     check_utilization(geometry, block)
     macros = check_macros(geometry, block, tech)
-    check_halos(geometry, block, macros)
+    check_halos(geometry, block, macros, not args.global_placement)
     check_pins(geometry, block, macros)
     check_layers(geometry, block, tech)
     check_grid(geometry, block, tech)
     check_sources(geometry, block, args.config)
+    check_supplies(block)
     check_cells(block)
     check_scan(block, args.netlist)
 

@@ -40,6 +40,19 @@ if {[catch {read_sdc $sdc} message]} {
 }
 estimate_parasitics -placement
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every gated register untimed in shift mode although its clock
+# runs. Here scan_en is held at 1 on the scan flops only, and the clock
+# gates' test enables are left free, so that the gated clocks reach their
+# registers and every endpoint is judged. The free scan_en then takes the
+# shift-mode port budget.
+if {$mode eq "shift"} {
+    unset_case_analysis [::ci_get_ports scan_en]
+    set_input_delay 4000 -clock core_clk [::ci_get_ports scan_en]
+    set scan_flops [::ci_get_cells * -filter {ref_name =~ SDF*}]
+    set_case_analysis 1 [::ci_get_pins -of_objects $scan_flops -filter {name == SE}]
+}
+
 set report [file join [file dirname $::env(OUTPUT)] check_setup_$mode.rpt]
 check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks -no_output_delay > $report
 set lines [lsearch -all -inline -not [split [exec cat $report] \n] {}]
@@ -147,8 +160,8 @@ verdict [expr {$loose == 0}] "supply pins connected" "$loose loose $first"
 # are not on their rows before legalization, so only the grid's own shapes
 # are checked here; detail_place.tcl checks the cells' pins as well.
 foreach net {VDD VSS} {
-    verdict [expr {![catch {check_power_grid -net $net -dont_require_terminals -floorplanning} message]}] \
-        "power grid $net" $message
+    set ok [expr {![catch {check_power_grid -net $net -dont_require_terminals -floorplanning} message]}]
+    verdict $ok "power grid $net" [expr {$ok ? "every shape connected" : $message}]
 }
 
 set handle [open $::env(OUTPUT) w]
