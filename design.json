@@ -57,17 +57,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 300,
+    "seconds": 200,
     "plusargs": [
       "+test=registers",
       "+test=core_reset",
       "+test=errors",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=apb_reset",
-      "+test=backpressure",
-      "+test=frames",
-      "+test=strategies",
+      "+test=strategies,stalls,backpressure,stalls,apb_reset,frames",
       "+test=workload"
     ]
   },

@@ -60,7 +60,7 @@ formats are in section 2.4 of the specification.
    P2    Varblocks leave in the order of their headers. An aborted varblock and
          a varblock with a strategy out of scope deliver no pixel.
    P3    ``pix_last`` is high on the last pixel of each delivered varblock and
-         low on every other pixel.
+         low on every other pixel. It is low whenever ``pix_valid`` is low.
    P4    A varblock is converted with the bypass flag and configuration copy
          of its own frame, whatever arrives after it.
    ====  ==========================================================================

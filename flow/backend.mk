@@ -62,7 +62,7 @@ $(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_c
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION)))
 $(eval $(call backend_stage,8_filled,flow/fill.tcl,$(BACK)/7_2_detail_route.odb,,$(FILL_CELLS)))
 $(eval $(call backend_stage,9_final,flow/final.tcl,$(BACK)/8_filled.odb,$(SDC_FUNC) $(RCX_RULES),))
-$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(BACK)/9_final.spef,$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
+$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(BACK)/9_final.spef,$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_PASSES)))
 
 cts:          $(BACK)/6_1_cts.odb
 cts_repaired: $(BACK)/6_2_cts_repaired.odb

@@ -54,7 +54,7 @@ if {$violations} {
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_passes $::env(REPAIR_MAX_PASSES)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
     # Only new and resized cells may move.

@@ -29,7 +29,8 @@ import yatton_model as model  # noqa: E402
 CASES = ("workload", "strategies", "stalls", "frames", "errors", "after_reset", "registers")
 
 OP_WRITE, OP_READ, OP_WRITE_ERROR, OP_READ_ERROR = 0x01, 0x02, 0x03, 0x04
-OP_READ_IGNORE, OP_POLL_IDLE, OP_WAIT_PIXELS, OP_END = 0x05, 0x06, 0x07, 0xFF
+OP_READ_IGNORE, OP_POLL_IDLE, OP_WAIT_PIXELS, OP_HOLD_READY = 0x05, 0x06, 0x07, 0x08
+OP_END = 0xFF
 
 BEAT_END = 0xFFFFFFFFFFFFFFFF
 PIXEL_END = 0x1FFFFFFFFFFFFF
@@ -203,6 +204,9 @@ class CaseBuilder:
 
     def wait_pixels(self):
         self.op(OP_WAIT_PIXELS, 0, self.pixel_count())
+
+    def hold_ready(self, beats):
+        self.op(OP_HOLD_READY, 0, beats)
 
     def load_weights(self, tables, values):
         """Writes whole tables through WEIGHT_ADDR, WEIGHT_DATA0 and
@@ -443,6 +447,20 @@ def case_errors(values):
             case.frame(False)
         complete(model.DCT16X16 if code == model.DCT8X16 else model.DCT8)
         check(model.ERROR_ABORT, aborted)
+
+    # header that finds the input out of credits: pix_ready is held low, so
+    # two DCT8 blocks stay in the pixel store and the third waits for a pixel
+    # half, its header and 15 beats holding all 16 credits of the input
+    held = [model.varblock_beats(make_block(generator, model.DCT8, tag + index)) for index in range(2)]
+    starved = model.varblock_beats(make_block(generator, model.DCT8, tag + 2))[:1 + 15]
+    aborted = tag + 2
+    tag += 3
+    case.hold_ready(len(case.beats) + sum(len(beats) for beats in held) + len(starved) + 1)
+    for beats in held:
+        case.send(beats)
+    case.send(starved)
+    complete()
+    check(model.ERROR_ABORT, aborted)
 
     # strategies out of scope, each with the beats of its size
     for code, size in ((model.IDENTITY, 8 * 8), (model.AFV0, 8 * 8), (model.DCT128X128, 128 * 128)):
@@ -685,6 +703,7 @@ The APB operations are listed below.
    0x05  read, ignore the data, expect OKAY
    0x06  poll ``STATUS`` until IDLE is 1
    0x07  wait until the count of pixels in the data field has been received
+   0x08  hold ``pix_ready`` low until the count of beats in the data field has been taken
    0xFF  end
    ====  ===============================================
 
@@ -707,7 +726,7 @@ CASE_TEXT = {
     "strategies": "all tables, every strategy once in RGB and once in bypass",
     "stalls": "short mix for random stalls on both streams",
     "frames": "bypass switches, mid-frame commit, copy overwrite that must wait",
-    "errors": "aborts, strategies out of scope, reserved beats, weight access, parity",
+    "errors": "aborts, one without input credit, strategies out of scope, reserved beats, weight access, parity",
     "after_reset": "short mix with its own weight load, sent after a reset",
     "registers": "register reset values, patterns, errors, weight access",
 }

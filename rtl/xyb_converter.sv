@@ -630,12 +630,16 @@ module xyb_converter
   assign output_pop  = pix_valid & pix_ready;
   assign job_finish  = output_push & stage_last[STAGES-1];
 
+  // pix_last is low whenever pix_valid is low, so it is reset and loaded
+  // only with a pushed pixel.
   always_ff @(posedge clk) begin
     if (reset) begin
       pix_valid  <= 1'b0;
+      pix_last   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!pix_valid || output_pop) begin
       pix_valid  <= skid_valid | output_push;
+      pix_last   <= skid_valid ? skid_last : output_push & stage_last[STAGES-1];
       skid_valid <= 1'b0;
     end else if (output_push) begin
       skid_valid <= 1'b1;
@@ -645,7 +649,6 @@ module xyb_converter
   always_ff @(posedge clk) begin
     if (!pix_valid || output_pop) begin
       pix_data <= skid_valid ? skid_data : result;
-      pix_last <= skid_valid ? skid_last : stage_last[STAGES-1];
     end
     if (!skid_valid) begin
       skid_data <= result;

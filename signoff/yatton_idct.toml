@@ -52,10 +52,16 @@ reason = "scan flops are swapped in and chains stitched after synthesis; scan_ou
 # Power
 # -----------------------------------------------------------------------------
 
+# Power is averaged over the workload run's sustained traffic, from its
+# first accepted beat to its last pixel, leaving out the weight load.
+[power]
+workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
+
 # Feed points on the M7 straps, on a 50 um lattice for each net, with VSS
 # offset 25 um in x and y from VDD, for the core of 381.024 x 317.52 um at
 # (2.16, 2.16). flow/power_sources.py writes them for another outline.
-[power]
 sources.VDD = [
     ["M7",  27.16,  27.16], ["M7",  77.16,  27.16], ["M7", 127.16,  27.16], ["M7", 177.16,  27.16], ["M7", 227.16,  27.16], ["M7", 277.16,  27.16], ["M7", 327.16,  27.16], ["M7", 377.16,  27.16],
     ["M7",  27.16,  77.16], ["M7",  77.16,  77.16], ["M7", 127.16,  77.16], ["M7", 177.16,  77.16], ["M7", 227.16,  77.16], ["M7", 277.16,  77.16], ["M7", 327.16,  77.16], ["M7", 377.16,  77.16],
@@ -72,3 +78,31 @@ sources.VSS = [
     ["M7",  52.16, 252.16], ["M7", 102.16, 252.16], ["M7", 152.16, 252.16], ["M7", 202.16, 252.16], ["M7", 252.16, 252.16], ["M7", 302.16, 252.16], ["M7", 352.16, 252.16],
     ["M7",  52.16, 302.16], ["M7", 102.16, 302.16], ["M7", 152.16, 302.16], ["M7", 202.16, 302.16], ["M7", 252.16, 302.16], ["M7", 302.16, 302.16], ["M7", 352.16, 302.16],
 ]
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+# A request is an apb_pclk flop, so at the specified clocks it stays high
+# for at least 10 ns, more than ten core cycles.
+[[coverage.exclude]]
+module = "apb_registers"
+text   = ["if (request_seen) begin"]
+reason = "DECODE follows first sight of a request by one cycle, and a request lasts over ten core cycles"
+
+# Flops behind a clock gate whose enable is exactly the load condition or
+# reset (scan_en is low outside shift mode).
+[[coverage.exclude]]
+module = "apb_registers"
+text   = ["end else if (staging_write) begin", "end else if (take) begin"]
+reason = "the gated clock ticks only when the load condition or reset is high, so one of the two arms always applies"
+
+[[coverage.exclude]]
+module = "xyb_converter"
+text   = ["end else if (advance) begin"]
+reason = "the pipeline clock ticks only when advance or reset is high, so one of the two arms always applies"
+
+[[coverage.exclude]]
+module = "block_scheduler"
+text   = ["if (job_wide[entry]) begin"]
+reason = "a DCT64X64 holds both pixel halves until its converter job completes and every channel follows a header that takes a pixel half, so no channel opens while a wide job is live"

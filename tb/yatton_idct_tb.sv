@@ -44,6 +44,7 @@ module yatton_idct_tb;
   localparam logic [7:0] OP_READ_ANY    = 8'h05;
   localparam logic [7:0] OP_POLL_IDLE   = 8'h06;
   localparam logic [7:0] OP_WAIT_PIXELS = 8'h07;
+  localparam logic [7:0] OP_HOLD_READY  = 8'h08;
   localparam logic [7:0] OP_END         = 8'hFF;
 
   // ---------------------------------------------------------------------------
@@ -143,6 +144,7 @@ module yatton_idct_tb;
   // Run settings
   // ---------------------------------------------------------------------------
 
+  string  test_list     = "workload";
   string  test_name     = "workload";
   string  cases_dir     = "tests/cases";
   string  case_name     = "";
@@ -385,7 +387,7 @@ module yatton_idct_tb;
         fail($sformatf("%s/apb.hex op %0d: trigger %0d below the previous one", name, index, trigger));
       if (int'(trigger) > beat_count)
         fail($sformatf("%s/apb.hex op %0d: trigger %0d beyond the %0d beats", name, index, trigger, beat_count));
-      if (code < OP_WRITE || code > OP_WAIT_PIXELS)
+      if (code < OP_WRITE || code > OP_HOLD_READY)
         fail($sformatf("%s/apb.hex op %0d: unknown op 0x%02h", name, index, code));
       if (code == OP_WRITE && {address[15:2], 2'b00} == REG_CONTROL && data[0])
         commit_triggers.push_back(int'(trigger));
@@ -490,6 +492,7 @@ module yatton_idct_tb;
   int     pixels_received  = 0;
   int     blocks_received  = 0;
   longint last_pixel_cycle = 0;
+  realtime last_pixel_ns   = 0.0;
   longint block_end_cycle [0:MAX_BLOCKS-1];
 
   // written by the driver
@@ -497,6 +500,7 @@ module yatton_idct_tb;
   int     beat_index         = 0;
   int     beats_accepted     = 0;
   longint first_accept_cycle = 0;
+  realtime first_accept_ns   = 0.0;
   longint last_accept_cycle  = 0;
   int     coef_idle_cycles   = 0;
   bit     stream_finished    = 1'b0;
@@ -515,7 +519,10 @@ module yatton_idct_tb;
     bit          more, gap;
 
     if (coef_valid && coef_ready && core_rst_n && beat_offered) begin
-      if (beats_accepted == 0) first_accept_cycle = cycle;
+      if (beats_accepted == 0) begin
+        first_accept_cycle = cycle;
+        first_accept_ns    = $realtime;
+      end
       last_accept_cycle = cycle;
       if (header_watch && pixels_received + COPY_SLACK >= header_end) header_watch = 1'b0;
       if (header_watch && beat_index >= header_index + INPUT_SKID)
@@ -598,6 +605,7 @@ module yatton_idct_tb;
   bit          ready_window_on  = 1'b1;
   int          hold_slot        = 0;
   int          hold_blocked     = 0;
+  int          hold_beats       = 0;
 
   always @(posedge core_clk) begin : pixel_sink
     logic [63:0] expected;
@@ -620,6 +628,9 @@ module yatton_idct_tb;
                        pixels_received, sink_prev_data, sink_prev_last, pix_data, pix_last));
     end
 
+    if (core_rst_n && sink_prev_run && !pix_valid && pix_last !== 1'b0)
+      fail($sformatf("pix_last is %b while pix_valid is low", pix_last));
+
     if (core_rst_n && pix_valid && sink_silent)
       fail($sformatf("pix_valid high where no pixel can exist: data %012h last %0b", pix_data, pix_last));
 
@@ -639,6 +650,7 @@ module yatton_idct_tb;
       end
       pixels_received++;
       last_pixel_cycle = cycle;
+      last_pixel_ns    = $realtime;
       if (pix_last) begin
         if (blocks_received < MAX_BLOCKS) block_end_cycle[blocks_received] = cycle;
         blocks_received++;
@@ -695,6 +707,7 @@ module yatton_idct_tb;
         else ready_next = int'(pix_random[23:16]) < 192;
       end
     endcase
+    if (beats_accepted < hold_beats) ready_next = 1'b0;
     pix_ready <= ready_next;
   end
 
@@ -803,9 +816,12 @@ module yatton_idct_tb;
 
   logic [31:0] apb_random = 32'h1;
   realtime     apb_done   = -1.0;
+  bit          apb_burst  = 1'b0;
 
   // A transfer starts at the next edge, or at once when now is set (used
-  // in the first cycle after a reset). An APB reset cuts it short.
+  // in the first cycle after a reset). An APB reset cuts it short. A weight
+  // load runs its transfers back to back, other transfers leave an idle
+  // cycle before half of them.
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             input logic [3:0] strobe, input bit now,
                             output logic [31:0] rdata, output bit error, output bit cut);
@@ -824,7 +840,7 @@ module yatton_idct_tb;
       apb_pstrb   = write ? strobe : 4'h0;
       apb_pprot   = apb_random[2:0];
     end else begin
-      if (!(apb_done == $realtime && apb_random[31])) @(posedge apb_pclk);
+      if (!(apb_done == $realtime && (apb_random[31] || apb_burst))) @(posedge apb_pclk);
       apb_psel    <= 1'b1;
       apb_penable <= 1'b0;
       apb_pwrite  <= write;
@@ -964,21 +980,71 @@ module yatton_idct_tb;
   // APB program of a case
   // ---------------------------------------------------------------------------
 
+  // The weight load that opens a program: its ops, and whether this run has
+  // already written every one of its words with the same value.
+  function automatic bit weight_op(input int index);
+    logic [15:0] address;
+    address = {case_ops[index][47:34], 2'b00};
+    return case_ops[index][79:56] == 0 && case_ops[index][55:48] == OP_WRITE &&
+           (address == REG_WEIGHT_ADDR || address == REG_WEIGHT_DATA0 || address == REG_WEIGHT_DATA1);
+  endfunction
+
+  task automatic opening_load(output int count, output bit loaded, output logic [13:0] address,
+                              output logic [18:0] data0);
+    logic [31:0] data;
+    address = model_weight_address;
+    data0   = model_weight_data0;
+    loaded  = 1'b1;
+    count   = 0;
+    while (count < op_count && weight_op(count)) begin
+      data = case_ops[count][31:0];
+      case ({case_ops[count][47:34], 2'b00})
+        REG_WEIGHT_ADDR:  address = data[13:0];
+        REG_WEIGHT_DATA0: data0   = data[18:0];
+        default: begin
+          if (!weight_model.exists(int'(address)) || weight_model[int'(address)] != {data[18:0], data0})
+            loaded = 1'b0;
+          address = next_weight_address(address);
+        end
+      endcase
+      count++;
+    end
+    if (count == 0) loaded = 1'b0;
+  endtask
+
   // Op i starts once its trigger count of beats is taken, and beat number
   // trigger waits until op i is done, so each op lands at one stream point.
+  // A case that follows another in the same run skips a weight load that
+  // the run has already made, and sets WEIGHT_ADDR and WEIGHT_DATA0 as the
+  // load would have left them.
   task automatic run_program();
     logic [23:0] trigger;
     logic [7:0]  code;
     logic [15:0] address;
     logic [31:0] data, rdata;
-    bit          error;
+    logic [13:0] load_address;
+    logic [18:0] load_data0;
+    bit          error, loaded;
     string       what;
+    int          first, load_ops;
 
-    for (int index = 0; index < op_count; index++) begin
+    opening_load(load_ops, loaded, load_address, load_data0);
+    first = 0;
+    if (loaded) begin
+      $display("NOTE %s: weight load of %0d ops skipped, this run has written the same words", case_name, load_ops);
+      expect_write(REG_WEIGHT_ADDR, {18'd0, load_address}, 4'hF, 1'b0, "WEIGHT_ADDR after a skipped load");
+      record_weight_write(REG_WEIGHT_ADDR, {18'd0, load_address});
+      expect_write(REG_WEIGHT_DATA0, {13'd0, load_data0}, 4'hF, 1'b0, "WEIGHT_DATA0 after a skipped load");
+      record_weight_write(REG_WEIGHT_DATA0, {13'd0, load_data0});
+      first = load_ops;
+    end
+
+    for (int index = first; index < op_count; index++) begin
       {trigger, code, address, data} = case_ops[index];
       apb_gate = int'(trigger);
       while (beats_accepted < int'(trigger)) @(posedge core_clk);
       what = $sformatf("%s/apb.hex op %0d", case_name, index);
+      apb_burst = index < load_ops;
       case (code)
         OP_WRITE: begin
           expect_write(address, data, 4'hF, 1'b0, what);
@@ -989,10 +1055,12 @@ module yatton_idct_tb;
         OP_READ_ERROR:  expect_read_error(address, what);
         OP_READ_ANY:    read_ok(address, rdata, what);
         OP_POLL_IDLE:   poll_idle(what);
+        OP_HOLD_READY:  hold_beats = int'(data);
         default:        while (pixels_received < int'(data)) @(posedge core_clk);
       endcase
     end
-    apb_gate = NO_LIMIT;
+    apb_burst = 1'b0;
+    apb_gate  = NO_LIMIT;
   endtask
 
   function automatic int first_trigger();
@@ -1010,6 +1078,7 @@ module yatton_idct_tb;
   task automatic run_case(input int ready, input int coef);
     ready_mode = ready;
     coef_mode  = coef;
+    hold_beats = 0;
     restart_sink(pixel_count);
     start_stream(1'b0, NO_LIMIT, first_trigger());
     run_program();
@@ -1037,6 +1106,8 @@ module yatton_idct_tb;
     if (!failed) begin
       $display("FIGURE cycles_per_pixel %0.3f", real'(cycles) / real'(pixel_count));
       $display("FIGURE cycles %0d", cycles);
+      $display("FIGURE traffic_start_ns %0.3f", first_accept_ns);
+      $display("FIGURE traffic_end_ns %0.3f", last_pixel_ns);
     end
     check_clean_end();
   endtask
@@ -1281,6 +1352,16 @@ module yatton_idct_tb;
     copy = !copy;
     expect_read(REG_STATUS, {29'd0, 1'b0, copy, 1'b1}, "STATUS after a double commit");
     expect_read(REG_CONTROL, 32'h0, "CONTROL.COMMIT after the second header");
+
+    // a header right behind the one that takes a commit must not take it again
+    expect_write(REG_CONTROL, 32'h1, 4'hF, 1'b0, "CONTROL");
+    manual_beats[0] = frame_beat(1'b0);
+    manual_beats[1] = frame_beat(1'b1);
+    send_beats(2);
+    poll_idle("back-to-back frame headers");
+    copy = !copy;
+    expect_read(REG_STATUS, {29'd0, 1'b1, copy, 1'b1}, "STATUS after a committing header and a plain one");
+    expect_read(REG_CONTROL, 32'h0, "CONTROL.COMMIT after back-to-back frame headers");
     wait_core(200);
   endtask
 
@@ -1454,6 +1535,29 @@ module yatton_idct_tb;
     apb_access(1'b0, next_address, '0, 4'h0, 1'b1, rdata, error, cut);
   endtask
 
+  // An APB reset that falls in the setup phase of a weight write. The master
+  // takes the reset through two flops, as the tile does, so the transfer
+  // still reaches its access phase and the tile raises a request that the
+  // reset drops one APB cycle later, while the core is still writing.
+  task automatic apb_reset_in_setup(input logic [15:0] address, input logic [31:0] data);
+    @(posedge apb_pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b1;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    apb_pstrb   <= 4'hF;
+    #(apb_period * 0.4) apb_presetn = 1'b0;
+    @(posedge apb_pclk);
+    apb_penable <= 1'b1;
+    @(posedge apb_pclk);
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    #(apb_period * 0.33) apb_presetn = 1'b1;
+    apb_done = -1.0;
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] rdata, saved;
     logic [37:0] word;
@@ -1497,32 +1601,53 @@ module yatton_idct_tb;
     expect_write(REG_ERROR, 32'h1F, 4'hF, 1'b0, "ERROR clear");
     expect_read(REG_ERROR, 32'h0, "ERROR cleared");
     expect_write(REG_MATRIX8, saved, 4'hF, 1'b0, "MATRIX8 restore");
+
+    // idle weight writes cut in their setup phase, at four phases of the
+    // two clocks; each takes effect whole or not at all
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      logic [37:0] stored;
+      logic [13:0] next;
+      bit          written;
+      string       effect;
+      key  = weight_keys[1 + attempt];
+      word = weight_model[key];
+      next = next_weight_address(14'(key));
+      repeat (1 + 3 * attempt) @(posedge apb_pclk);
+      expect_write(REG_WEIGHT_ADDR, 32'(key), 4'hF, 1'b0, "weight address before a cut write");
+      expect_write(REG_WEIGHT_DATA0, {13'd0, ~word[18:0]}, 4'hF, 1'b0, "weight data before a cut write");
+      apb_reset_in_setup(REG_WEIGHT_DATA1, {13'd0, ~word[37:19]});
+      read_ok(REG_WEIGHT_ADDR, rdata, "WEIGHT_ADDR after a cut weight write");
+      if (rdata != 32'(key) && rdata != 32'(next))
+        fail($sformatf("WEIGHT_ADDR reads %08h after a weight write to %04h cut by an APB reset", rdata, key));
+      written = rdata == 32'(next);
+      effect  = written ? "took effect" : "had no effect";
+      expect_write(REG_WEIGHT_ADDR, 32'(key), 4'hF, 1'b0, "weight address after a cut write");
+      read_ok(REG_WEIGHT_DATA0, rdata, "weight after a cut write");
+      stored[18:0] = rdata[18:0];
+      read_ok(REG_WEIGHT_DATA1, rdata, "weight after a cut write");
+      stored[37:19] = rdata[18:0];
+      if (stored != (written ? ~word : word))
+        fail($sformatf("weight at %04h reads %010h after a cut write that by WEIGHT_ADDR %s", key, stored, effect));
+      expect_write(REG_WEIGHT_DATA0, {13'd0, word[18:0]}, 4'hF, 1'b0, "weight restore");
+      expect_write(REG_WEIGHT_DATA1, {13'd0, word[37:19]}, 4'hF, 1'b0, "weight restore");
+      model_weight_address = next;
+      model_weight_data0   = word[18:0];
+      $display("NOTE weight write cut in its setup phase %s", effect);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("mismatches=%d", mismatch_limit));
-    coef_random = seed_state(seed, 32'hC0EF_0001);
-    pix_random  = seed_state(seed, 32'h9150_0002);
-    apb_random  = seed_state(seed, 32'hA9B0_0003);
-    scan_in     = apb_random[16:0];
-
-    // resets at start
-    core_rst_n  = 1'b0;
-    apb_presetn = 1'b0;
-    repeat (4) @(posedge apb_pclk);
-    #(apb_period * 0.31) apb_presetn = 1'b1;
-    repeat (12) @(posedge core_clk);
-    #(core_period * 0.31) core_rst_n = 1'b1;
-    wait_core(20);
-
-    case (test_name)
+  // A run can chain tests, as in +test=strategies,frames. They share one
+  // tile without a reset between them. The driver of a finished stream
+  // still reads the beat array, so it is stopped before the next case is
+  // loaded over it.
+  task automatic run_test(input string name);
+    test_name = name;
+    stream_on = 1'b0;
+    case (name)
       "workload":     test_workload();
       "strategies":   test_strategies();
       "stalls": begin
@@ -1544,10 +1669,45 @@ module yatton_idct_tb;
       "core_reset":   test_core_reset();
       "apb_reset":    test_apb_reset();
       "registers":    test_registers();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
 
-    $display("RUN test=%s seed=%0d core cycles %0d, APB transfers %0d", test_name, seed, cycle, apb_transfers);
+  initial begin : main
+    string tests [$];
+    int    start;
+
+    void'($value$plusargs("test=%s", test_list));
+    start = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        tests.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("mismatches=%d", mismatch_limit));
+    coef_random = seed_state(seed, 32'hC0EF_0001);
+    pix_random  = seed_state(seed, 32'h9150_0002);
+    apb_random  = seed_state(seed, 32'hA9B0_0003);
+    scan_in     = apb_random[16:0];
+
+    // resets at start
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    #(apb_period * 0.31) apb_presetn = 1'b1;
+    repeat (12) @(posedge core_clk);
+    #(core_period * 0.31) core_rst_n = 1'b1;
+    wait_core(20);
+
+    foreach (tests[index]) begin
+      run_test(tests[index]);
+      $display("TEST %s done at core cycle %0d, APB transfers %0d", tests[index], cycle, apb_transfers);
+    end
+
+    $display("RUN test=%s seed=%0d core cycles %0d, APB transfers %0d", test_list, seed, cycle, apb_transfers);
     if (mismatches > 0) fail($sformatf("%0d pixels mismatched, the first: %s", mismatches, first_mismatch));
     if (!failed) $display("BENCH PASS");
     $finish;
