@@ -253,6 +253,7 @@ runs/layout_placed.png: $(BUILD)/5_3_placed.odb flow/save_image.py
 # Scan chains, clock tree, routing and GDS
 # =============================================================================
 
+# Order of the stages: placement, clock tree, scan stitch, repair, routing.
 include flow/scan.mk
 include flow/backend.mk
 
@@ -352,7 +353,7 @@ test:
 	@echo "test: every step passed"
 
 test-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 test-early: $(CI_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(CI_DB) --out build/signoff/ci-early

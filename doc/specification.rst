@@ -602,6 +602,13 @@ the DC step is complete. It reports to the scheduler how many rows of the
 channel are complete. It has the lowest priority at the banks and stalls the
 front end through the credit flow when it is not served.
 
+Tokens wait for the writer in a FIFO of 20 entries, one for each credit of
+the coefficient input (``CREDITS``). The writer returns a credit in the cycle
+after it takes a token. It takes the next row into its write buffer, and
+counts the row just written as complete, in the cycle after the grant of the
+buffer's last word, so that none of its decisions waits on the bank
+arbitration of the same cycle.
+
 5.5 Block scheduler
 -------------------
 
@@ -645,10 +652,12 @@ A task group goes through four steps:
    store in one cycle. The butterflies of section 3.3.2 then issue one per
    cycle per lane. A butterfly reads g and h and registers them, multiplies h
    by the constant in two pipeline stages, and in its fourth cycle adds and
-   subtracts and writes both results. A pending bit per working-store entry
-   (set at issue, cleared at write) holds a butterfly until both operands
-   are written. The add-subtract and the write selection into the working
-   store close in one cycle, because the recursion feeds them straight back.
+   subtracts and writes both results. A butterfly is held while a butterfly
+   still in the pipeline has to write one of its operands. The controller
+   compares the operand indices with those of the butterflies in flight one
+   cycle ahead, so the issue decision comes from a flop. The add-subtract and
+   the write selection into the working store close in one cycle, because
+   the recursion feeds them straight back.
 4. Store. The butterflies of the last level do not write back. Their results
    go to the output collector: in a row phase a lane has two complete words
    after every four butterflies, which are written to the transpose store;
@@ -660,7 +669,7 @@ positions, runs one level of butterflies with a constant of 1.0 and
 passes positions outside the S x S region unchanged.
 
 A lane therefore retires one N-point transform every (N/2)·log2(N) cycles in
-steady state, plus the cycles that the pending bits hold (3 for N = 8,
+steady state, plus the cycles that the operand check holds (3 for N = 8,
 none from N = 16).
 
 5.7 Transpose store and crossbar
@@ -688,8 +697,8 @@ buffer, and the converter stalls when ``pix_ready`` is low.
 =============
 
 One varblock of W x H costs 3·((H/LANES)·T(W) + (W/LANES)·T(H)) lane-group
-cycles, where T(N) = (N/2)·log2(N) plus the pending-bit cycles. At
-``LANES`` = 4 this is 0.375·log2(W·H) cycles per pixel without the pending
+cycles, where T(N) = (N/2)·log2(N) plus the hold cycles of section 5.6.
+At ``LANES`` = 4 this is 0.375·log2(W·H) cycles per pixel without the hold
 cycles: 2.25 for 8 x 8, 3.0 for 16 x 16, 3.75 for 32 x 32 and 4.5 for 64 x 64.
 A DCT64X64 block has no second half, so the next varblock waits until the
 converter has drained its B results, which adds up to 1.0 cycle per pixel.

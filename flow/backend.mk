@@ -4,7 +4,7 @@
 # Included by the Makefile after its placement stages. PLACED and BACK let
 # the stages run from a copy of the placed database into another folder.
 
-PLACED ?= $(SCAN_DB)
+PLACED ?= $(BUILD)/5_3_placed.odb
 BACK   ?= $(BUILD)
 KLAYOUT ?= klayout
 
@@ -18,13 +18,18 @@ BACK_REPORTS := $(BACK)/reports
 
 # clock tree: the macros' clock leads their registers by this much
 export MACRO_LEAD_PS ?= 40
+export CTS_BALANCE_ROUNDS ?= 3
+export CTS_BALANCE_GATES  ?= 0
 CLOCK_LIMITS := flow/checks/clock_tree.toml
 
 # repair after the tree, both corners
 export SETUP_MARGIN_PS ?= 0
 export HOLD_MARGIN_PS  ?= 15
-export REPAIR_TNS_PCT  ?= 100
+# Setup repair after the tree covers the worst endpoints only, because a
+# pass over all 15,000 failing endpoints of the first full run took hours.
+export REPAIR_TNS_PCT  ?= 5
 export REPAIR_MAX_PASSES ?= 8
+export SETUP_REPAIR ?= 1
 
 # routing
 export GRT_ADJUST_M2     ?= 0.30
@@ -56,8 +61,8 @@ $(BACK)/$(1).odb: $(BACK_STAMPS)/$(1)
 	@test -f $$@
 endef
 
-$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS)))
-$(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(BACK)/6_1_cts.odb,$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES)))
+$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES)))
+$(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(SCAN_DB),$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES) $(SETUP_REPAIR)))
 $(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC),$(GRT_ADJUST_M2) $(GRT_ADJUST)))
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION)))
 $(eval $(call backend_stage,8_filled,flow/fill.tcl,$(BACK)/7_2_detail_route.odb,,$(FILL_CELLS)))

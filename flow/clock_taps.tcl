@@ -220,7 +220,7 @@ proc balance_clock {port gated macros lead handle} {
         [llength $registers] [llength $gates] [llength $macros] [llength $candidates]]
 
     array set bias {}
-    for {set round 1} {$round <= 6} {incr round} {
+    for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
         estimate_parasitics -placement
         set reference [mean [lmap iterm $registers { arrival_of $iterm }]]
         array unset pins_of

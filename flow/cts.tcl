@@ -65,11 +65,14 @@ foreach port [lsort -unique [concat [dict values $macro_clock] [clock_ports]]] {
     dict for {name clock} $macro_clock {
         if {$clock eq $port} { lappend macros_here [$block findInst $name] }
     }
-    balance_clock $port 1 {} 0 $handle
-    if {[llength $macros_here]} {
-        # Gate moves shift the macros' neighbours, so both passes run twice.
-        balance_clock $port 0 $macros_here $::env(MACRO_LEAD_PS) $handle
+    # Moving gates between tree nets left the gated branches 200 ps apart
+    # in the first full run, against the builder's own latency balance, and
+    # cost 25,000 hold violations on the scan paths. Gates stay where the
+    # builder put them unless CTS_BALANCE_GATES is set.
+    if {$::env(CTS_BALANCE_GATES)} {
         balance_clock $port 1 {} 0 $handle
+    }
+    if {[llength $macros_here]} {
         balance_clock $port 0 $macros_here $::env(MACRO_LEAD_PS) $handle
     }
 }

@@ -30,9 +30,13 @@ set summary [list [slack_summary "after tree"]]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -max_passes $::env(REPAIR_MAX_PASSES) -verbose
-lappend summary [slack_summary "after setup repair"]
+# SETUP_REPAIR = 0 leaves setup as the tree left it, for a run that only
+# has to reach the routed layout.
+if {$::env(SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+        -max_passes $::env(REPAIR_MAX_PASSES) -verbose
+    lappend summary [slack_summary "after setup repair"]
+}
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30 -verbose
 lappend summary [slack_summary "after hold repair"]

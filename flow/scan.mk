@@ -4,7 +4,9 @@
 
 SCAN         := $(BUILD)/scan
 SCAN_STAMPS  := $(SCAN)/stamps
-SCAN_INPUT   ?= $(BUILD)/5_3_placed.odb
+# Chains are stitched on the clock tree's database, so that they can
+# follow its leaf nets.
+SCAN_INPUT   ?= $(BUILD)/6_1_cts.odb
 SCAN_DB      := $(SCAN)/$(TOP)_stitched.odb
 SCAN_CHAINS  := $(SCAN)/chains.txt
 SCAN_ORDER   := $(SCAN)/chain_order.txt

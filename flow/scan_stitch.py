@@ -168,25 +168,55 @@ def split_sizes(total, parts):
     return [total // parts + (1 if index < total % parts else 0) for index in range(parts)]
 
 
-def serpentine(flops):
-    """Orders flops in horizontal bands, alternating direction. The band
-    height of sqrt(3 A), with A the area per flop, keeps the sum of the
+def serpentine(items, position=centre):
+    """Orders items in horizontal bands, alternating direction. The band
+    height of sqrt(3 A), with A the area per item, keeps the sum of the
     horizontal and vertical hops near its minimum."""
-    if len(flops) < 2:
-        return list(flops)
-    xs = [centre(flop)[0] for flop in flops]
-    ys = [centre(flop)[1] for flop in flops]
+    if len(items) < 2:
+        return list(items)
+    xs = [position(item)[0] for item in items]
+    ys = [position(item)[1] for item in items]
     width = max(max(xs) - min(xs), 1)
     height = max(max(ys) - min(ys), 1)
-    band = max(math.sqrt(3.0 * width * height / len(flops)), 1)
+    band = max(math.sqrt(3.0 * width * height / len(items)), 1)
     bottom = min(ys)
 
-    def key(flop):
-        x, y = centre(flop)
+    def key(item):
+        x, y = position(item)
         row = int((y - bottom) // band)
         return (row, x if row % 2 == 0 else -x, y)
 
-    return sorted(flops, key=key)
+    return sorted(items, key=key)
+
+
+def by_leaf_clock(flops):
+    """Keeps the flops of one leaf clock net together. Chains are stitched
+    after the clock tree, whose leaf nets are compact clusters, so a hop
+    between flops of one leaf has no skew and needs no hold buffer. The
+    leaves follow each other by their centres."""
+    leaves = {}
+    for flop in flops:
+        net = flop.findITerm("CLK").getNet()
+        leaves.setdefault(net.getId() if net is not None else -1, []).append(flop)
+
+    def leaf_centre(members):
+        points = [centre(flop) for flop in members]
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+    # Within a leaf, each next flop is the nearest one left, starting from
+    # the one nearest to where the previous leaf ended.
+    ordered = []
+    for members in serpentine(list(leaves.values()), leaf_centre):
+        left = list(members)
+        while left:
+            if ordered:
+                here = centre(ordered[-1])
+                step = min(left, key=lambda flop: distance(centre(flop), here))
+            else:
+                step = serpentine(left)[0]
+            left.remove(step)
+            ordered.append(step)
+    return ordered
 
 
 def core_chains(flops):
@@ -205,7 +235,7 @@ def core_chains(flops):
         by_y = sorted(members, key=lambda flop: (centre(flop)[1], centre(flop)[0]))
         offset = 0
         for size in column_sizes:
-            chains.append(serpentine(by_y[offset:offset + size]))
+            chains.append(by_leaf_clock(by_y[offset:offset + size]))
             offset += size
     return chains
 
@@ -398,7 +428,7 @@ def main():
 
     # Order
     chains = core_chains(members["core_clk"])
-    chains.append(serpentine(members["apb_pclk"]))
+    chains.append(by_leaf_clock(members["apb_pclk"]))
     domains = ["core_clk"] * CORE_CHAINS + ["apb_pclk"]
 
     # Stitch

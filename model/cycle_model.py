@@ -64,7 +64,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import yatton_model as model  # noqa: E402
 
-CREDITS = 16
+CREDITS = 20
 FRONT_LATENCY = 8
 SRAM_READ_LATENCY = 3
 COPY_CYCLES = 1

@@ -27,6 +27,7 @@ module block_scheduler
   output logic           group_valid,
   output group_t         group,
   input  logic           group_ready,
+  input  logic [1:0]     slot_hold,
   input  logic           row_group_done,
   input  logic           row_group_done_slot,
   input  logic           column_group_done,
@@ -68,15 +69,46 @@ module block_scheduler
   logic       last_phase   [2];
   logic       final_b      [2];
   logic [4:0] groups       [2];
+  logic       groups_left  [2];
+  logic [6:0] rows_needed  [2];
   logic       ready        [2];
   group_t     candidate    [2];
+
+  function automatic logic [4:0] phase_groups(input logic [4:0] strategy, input logic [2:0] phase_index);
+    logic [1:0] step_log2;
+    step_log2 = 2'(phase_index[2:1]) + 2'd1;
+    if (strategy == DCT2X2) begin
+      return step_log2 == 2'd3 ? 5'd2 : 5'd1;
+    end
+    if (phase_index[0]) begin
+      return 5'(6'd1 << (strategy_cols_log2(strategy) - 3'd2));
+    end
+    return 5'(6'd1 << (strategy_rows_log2(strategy) - 3'd2));
+  endfunction
+
+  // Rows that group issued_count of a phase needs in the half. A Haar column
+  // group at S = 2 or 4 rewrites all eight rows of its strip, so every
+  // column group waits for the whole channel. DCT4X4 takes each stored row
+  // from two delivered rows.
+  function automatic logic [6:0] phase_rows(input logic [4:0] strategy, input logic column,
+                                            input logic [4:0] issued_count);
+    if (column) begin
+      return 7'(8'd1 << strategy_rows_log2(strategy));
+    end
+    if (strategy == DCT4X4) begin
+      return 7'd8;
+    end
+    if (strategy == DCT4X8) begin
+      return 7'd7 + 7'(issued_count);
+    end
+    return 7'({issued_count, 2'b00}) + 7'd4;
+  endfunction
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       logic [2:0] rows_log2;
       logic [2:0] cols_log2;
       logic       column;
-      logic [6:0] needed;
       logic [1:0] step_log2;
       rows_log2  = strategy_rows_log2(block[s].strategy);
       cols_log2  = strategy_cols_log2(block[s].strategy);
@@ -85,34 +117,10 @@ module block_scheduler
       step_log2  = 2'(phase[s][2:1]) + 2'd1;
       last_phase[s] = haar[s] ? phase[s] == 3'd5 : phase[s] == 3'd1;
       final_b[s]    = channel[s] == CHANNEL_B && last_phase[s];
+      groups[s]     = phase_groups(block[s].strategy, phase[s]);
 
-      if (haar[s]) begin
-        groups[s] = step_log2 == 2'd3 ? 5'd2 : 5'd1;
-      end
-      else if (column) begin
-        groups[s] = 5'(6'd1 << (cols_log2 - 3'd2));
-      end
-      else begin
-        groups[s] = 5'(6'd1 << (rows_log2 - 3'd2));
-      end
-
-      // A Haar column group at S = 2 or 4 rewrites all eight rows of its
-      // strip, so every column group waits for the whole channel. DCT4X4
-      // takes each stored row from two delivered rows.
-      if (column) begin
-        needed = 7'(8'd1 << rows_log2);
-      end
-      else if (block[s].strategy == DCT4X4) begin
-        needed = 7'd8;
-      end
-      else if (block[s].strategy == DCT4X8) begin
-        needed = 7'd7 + 7'(issued[s]);
-      end
-      else begin
-        needed = 7'({issued[s], 2'b00}) + 7'd4;
-      end
-      ready[s] = busy[s] && computing[s] && !aborted[s] && issued[s] != groups[s]
-                 && rows_written[s] >= needed;
+      ready[s] = busy[s] && computing[s] && !aborted[s] && groups_left[s]
+                 && rows_written[s] >= rows_needed[s] && !slot_hold[s];
 
       candidate[s].slot         = 1'(s);
       candidate[s].wide         = wide[s];
@@ -285,12 +293,15 @@ module block_scheduler
   // Slot state
   // ===========================================================================
 
-  logic done_count [2][2];
+  logic done_count    [2][2];
+  logic phase_advance [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       done_count[s][0] = row_group_done && row_group_done_slot == 1'(s);
       done_count[s][1] = column_group_done && column_group_done_slot == 1'(s);
+      phase_advance[s] = busy[s] && computing[s] && !aborted[s] && issued[s] == groups[s]
+                         && done[s] + 5'(done_count[s][0]) + 5'(done_count[s][1]) == groups[s];
     end
   end
 
@@ -320,7 +331,7 @@ module block_scheduler
         end
 
         // phase advance once every group of the phase has stored
-        if (busy[s] && computing[s] && !aborted[s] && issued[s] == groups[s] && done_next == groups[s]) begin
+        if (phase_advance[s]) begin
           issued_next = 5'd0;
           done_next   = 5'd0;
           if (last_phase[s]) begin
@@ -398,6 +409,42 @@ module block_scheduler
       channel[channel_open_slot]    <= channel_open_channel;
       block[channel_open_slot]      <= channel_open_block;
       pixel_half[channel_open_slot] <= channel_open_pixel_half;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ready terms
+  // ---------------------------------------------------------------------------
+
+  // Whether a phase has groups left, and the rows that its next group needs,
+  // are held in flops and loaded whenever issued, phase or the strategy
+  // changes, so that ready does not wait on the strategy decode. A take
+  // only selects between values formed from flops.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset) begin
+        groups_left[s] <= 1'b0;
+      end
+      else if ((channel_open && channel_open_slot == 1'(s)) || phase_advance[s]) begin
+        groups_left[s] <= 1'b1;
+      end
+      else if (take && pick == 1'(s)) begin
+        groups_left[s] <= issued[s] + 5'd1 != groups[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (channel_open && channel_open_slot == 1'(s)) begin
+        rows_needed[s] <= phase_rows(channel_open_block.strategy, 1'b0, 5'd0);
+      end
+      else if (phase_advance[s]) begin
+        rows_needed[s] <= phase_rows(block[s].strategy, !phase[s][0], 5'd0);
+      end
+      else if (take && pick == 1'(s)) begin
+        rows_needed[s] <= phase_rows(block[s].strategy, phase[s][0], issued[s] + 5'd1);
+      end
     end
   end
 

@@ -13,6 +13,7 @@ module butterfly_unit
   input  logic                          group_valid,
   input  group_t                        group,
   output logic                          group_ready,
+  output logic [1:0]                    slot_hold,
   output logic                          row_group_done,
   output logic                          row_group_done_slot,
   output logic                          column_group_done,
@@ -44,6 +45,7 @@ module butterfly_unit
     logic       write_back;
     logic       last_level;
     logic       group_last;
+    logic       phase_end;
     logic [5:0] g_index;
     logic [5:0] h_index;
     logic [3:0] lane_pass;
@@ -72,10 +74,7 @@ module butterfly_unit
   logic   boundary;
   logic   take_group;
 
-  logic   phase_ending;
-  logic   hold_pick;
-
-  assign group_ready = (~load_group_valid | boundary) & ~hold_pick;
+  assign group_ready = ~load_group_valid | boundary;
   assign take_group  = group_valid & group_ready;
 
   always_ff @(posedge clk) begin
@@ -118,36 +117,63 @@ module butterfly_unit
     return g.wide ? 6'(7'd1 << (g.length_log2 - 3'd2)) : 6'(7'd1 << (g.length_log2 - 3'd1));
   endfunction
 
+  // The word within a row or the strip index fills the low bits that the
+  // shift leaves free, so the address needs no adder.
   function automatic logic [7:0] request_address(input group_t g, input logic [5:0] count);
-    logic [5:0] quarter;
-    logic [5:0] half;
+    logic [5:0] quarter_mask;
+    logic [5:0] half_mask;
     logic [5:0] word;
     logic [5:0] pair;
-    quarter = 6'(7'd1 << (g.length_log2 - 3'd2));
-    half    = 6'(7'd1 << (g.length_log2 - 3'd1));
+    quarter_mask = 6'((7'd1 << (g.length_log2 - 3'd2)) - 7'd1);
+    half_mask    = 6'((7'd1 << (g.length_log2 - 3'd1)) - 7'd1);
     if (!g.column && !g.wide) begin
-      word = quarter - 6'd1 - (count >> 1);
-      return 8'(({4'd0, g.index, 1'b0} + 9'(count[0])) << (g.cols_log2 - 3'd2)) + 8'(word);
+      word = ~(count >> 1) & quarter_mask;
+      return 8'({4'd0, g.index, count[0]} << (g.cols_log2 - 3'd2)) | 8'(word);
     end
     if (!g.column) begin
       return {g.index, 4'(6'd15 - count)};
     end
     if (!g.wide) begin
-      pair = half - 6'd1 - count;
-      return 8'(9'(pair) << (g.cols_log2 - 3'd2)) + 8'(g.index);
+      pair = ~count & half_mask;
+      return 8'(9'(pair) << (g.cols_log2 - 3'd2)) | 8'(g.index);
     end
     return {4'(6'd15 - count), g.index};
   endfunction
+
+  // bank that feeds a lane's sample position
+  function automatic logic [1:0] load_bank(input group_t g, input int lane, input int position);
+    if (!g.column) begin
+      return g.wide ? 2'(lane) : {g.slot, 1'(lane % 2)};
+    end
+    return g.wide ? 2'(position) : {g.slot, 1'(position % 2)};
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // The request totals are held in flops. A bank's first address is formed
+  // from the load group's flops and every later one is held in a flop,
+  // loaded as the request before it is granted, so that the scheduler's
+  // descriptor does not reach the transpose store's port registers.
+  logic [7:0] next_address [4];
 
   always_comb begin
     load_complete = 1'b1;
     for (int bank = 0; bank < 4; bank++) begin
-      request_total[bank]     = bank_requests(load_group, bank);
       lane_load_request[bank] = load_group_valid && (request_count[bank] != request_total[bank]);
-      lane_load_address[bank] = request_address(load_group, request_count[bank]);
+      lane_load_address[bank] = request_count[bank] == 6'd0 ? request_address(load_group, 6'd0)
+                                                            : next_address[bank];
       if (return_count[bank] != request_total[bank]) begin
         load_complete = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (take_group) begin
+        request_total[bank] <= bank_requests(group, bank);
+      end
+      if (lane_load_request[bank] && lane_load_grant[bank]) begin
+        next_address[bank] <= request_address(load_group, request_count[bank] + 6'd1);
       end
     end
   end
@@ -181,86 +207,117 @@ module butterfly_unit
   end
 
   // ---------------------------------------------------------------------------
-  // Load routing into the lanes, in the cycle the read data is usable
+  // Load routing into the lanes
   // ---------------------------------------------------------------------------
 
+  // Each lane's entry selects are decoded a cycle before the read data is
+  // usable, from the second-last stage of the return pipeline, and held in
+  // flops. No read is in flight when a group is taken.
   logic [3:0]                    lane_load_valid  [LANES];
   logic [3:0][3:0]               lane_load_word   [LANES];
   logic [3:0][SAMPLE_BITS-1:0]   lane_load_sample [LANES];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int position = 0; position < 4; position++) begin
-        int         bank;
         logic [5:0] count;
+        logic       arriving;
         logic [4:0] pair;
         logic [5:0] quarter;
         logic [5:0] half;
-        pair    = 5'd0;
-        quarter = 6'(7'd1 << (load_group.length_log2 - 3'd2));
-        half    = 6'(7'd1 << (load_group.length_log2 - 3'd1));
-        if (!load_group.column) begin
-          bank  = load_group.wide ? lane : 2 * int'(load_group.slot) + lane % 2;
-          count = return_index[bank][LATENCY-1];
-          lane_load_sample[lane][position] = lane_load_data[bank][24*position +: 24];
-          if (load_group.wide) begin
-            lane_load_valid[lane][position] = return_valid[bank][LATENCY-1];
-            lane_load_word[lane][position]  = 4'(6'd15 - count);
-          end
-          else begin
-            lane_load_valid[lane][position] = return_valid[bank][LATENCY-1] && (count[0] == 1'(lane / 2));
-            lane_load_word[lane][position]  = 4'(quarter - 6'd1 - (count >> 1));
-          end
+        quarter  = 6'(7'd1 << (load_group.length_log2 - 3'd2));
+        half     = 6'(7'd1 << (load_group.length_log2 - 3'd1));
+        count    = return_index[load_bank(load_group, lane, position)][LATENCY-2];
+        arriving = return_valid[load_bank(load_group, lane, position)][LATENCY-2];
+        pair     = 5'(half - 6'd1 - count);
+        if (reset) begin
+          lane_load_valid[lane][position] <= 1'b0;
+        end
+        else if (load_group.wide) begin
+          lane_load_valid[lane][position] <= arriving;
+        end
+        else if (!load_group.column) begin
+          lane_load_valid[lane][position] <= arriving && (count[0] == 1'(lane / 2));
         end
         else begin
-          bank  = load_group.wide ? position : 2 * int'(load_group.slot) + position % 2;
-          count = return_index[bank][LATENCY-1];
-          lane_load_sample[lane][position] = lane_load_data[bank][24*lane +: 24];
-          if (load_group.wide) begin
-            lane_load_valid[lane][position] = return_valid[bank][LATENCY-1];
-            lane_load_word[lane][position]  = 4'(6'd15 - count);
-          end
-          else begin
-            pair = 5'(half - 6'd1 - count);
-            lane_load_valid[lane][position] = return_valid[bank][LATENCY-1] && (pair[0] == 1'(position / 2));
-            lane_load_word[lane][position]  = pair[4:1];
-          end
+          lane_load_valid[lane][position] <= arriving && (pair[0] == 1'(position / 2));
+        end
+        if (load_group.wide) begin
+          lane_load_word[lane][position] <= 4'(6'd15 - count);
+        end
+        else if (!load_group.column) begin
+          lane_load_word[lane][position] <= 4'(quarter - 6'd1 - (count >> 1));
+        end
+        else begin
+          lane_load_word[lane][position] <= pair[4:1];
         end
       end
     end
   end
 
-  // entries loaded in every lane, counted from the top
-  logic [6:0] loaded_top;
-
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 0; position < 4; position++) begin
+        lane_load_sample[lane][position] = load_group.column
+                                           ? lane_load_data[load_bank(load_group, lane, position)][24*lane +: 24]
+                                           : lane_load_data[load_bank(load_group, lane, position)][24*position +: 24];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entries loaded
+  // ---------------------------------------------------------------------------
+
+  // Every lane holds its entries from the top down to N - loaded_top. The
+  // arrival counters lead the return counters by a cycle, so loaded_top is
+  // formed from flops and is exact in the cycle it is used.
+  logic [5:0] arrived [4];
+  logic [6:0] loaded_top;
+  logic [5:0] index_mask;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (reset || take_group) begin
+        arrived[bank] <= 6'd0;
+      end
+      else begin
+        arrived[bank] <= arrived[bank] + 6'(return_valid[bank][LATENCY-2]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [5:0] least;
     least = 6'd63;
     for (int bank = 0; bank < 4; bank++) begin
-      if (request_total[bank] != 6'd0 && return_count[bank] < least) begin
-        least = return_count[bank];
+      if (request_total[bank] != 6'd0 && arrived[bank] < least) begin
+        least = arrived[bank];
       end
     end
-    if (!load_group.column && !load_group.wide) begin
-      loaded_top = {least[5:1], 2'b00};
+    if (take_group) begin
+      loaded_top <= 7'd0;
+    end
+    else if (!load_group.column && !load_group.wide) begin
+      loaded_top <= {least[5:1], 2'b00};
     end
     else if (!load_group.wide) begin
-      loaded_top = {least, 1'b0};
+      loaded_top <= {least, 1'b0};
     end
     else begin
-      loaded_top = 7'({least, 2'b00});
+      loaded_top <= 7'({least, 2'b00});
     end
   end
+
+  assign index_mask = 6'((7'd1 << load_group.length_log2) - 7'd1);
 
   // ---------------------------------------------------------------------------
   // Pre-add sequence
   // ---------------------------------------------------------------------------
 
   logic       preadd_active;
-  logic       preadd_start;
-  logic [2:0] preadd_level;
-  logic [5:0] preadd_base;
-  logic [4:0] preadd_j;
+  logic [1:0] preadd_fill;
+  logic       preadd_advance;
   logic [5:0] preadd_target;
   logic [5:0] preadd_source;
   logic       preadd_issue;
@@ -278,81 +335,93 @@ module butterfly_unit
     return {target, source};
   endfunction
 
-  logic       preadd_next_active;
-  logic [2:0] preadd_next_level;
-  logic [5:0] preadd_next_base;
-  logic [4:0] preadd_next_j;
-  logic [6:0] preadd_least;
-
-  assign preadd_least = 7'((preadd_target < preadd_source) ? preadd_target : preadd_source);
-  assign preadd_issue = preadd_active && (preadd_least + loaded_top >= 7'(7'd1 << load_group.length_log2));
-
-  always_comb begin
+  // successor of a pre-add position, and whether there is one
+  function automatic logic [14:0] preadd_successor(input logic [2:0] level, input logic [5:0] base,
+                                                   input logic [4:0] j, input logic [2:0] length_log2);
     logic [6:0] span;
-    span               = 7'(8'd1 << preadd_level);
-    preadd_next_active = 1'b1;
-    preadd_next_level  = preadd_level;
-    preadd_next_base   = preadd_base;
-    preadd_next_j      = preadd_j - 5'd1;
-    if (take_group) begin
-      preadd_next_active = (group.haar_log2 == 2'd0) && (group.segment_log2 >= 3'd2);
-      preadd_next_level  = group.segment_log2;
-      preadd_next_base   = 6'd0;
-      preadd_next_j      = 5'((6'd1 << (group.segment_log2 - 3'd1)) - 6'd1);
+    logic       active;
+    span   = 7'(8'd1 << level);
+    active = 1'b1;
+    if (j != 5'd1) begin
+      j = j - 5'd1;
     end
-    else if (preadd_j == 5'd1) begin
-      if (7'(preadd_base) + span < 7'(7'd1 << load_group.length_log2)) begin
-        preadd_next_base = 6'(7'(preadd_base) + span);
-        preadd_next_j    = 5'((6'd1 << (preadd_level - 3'd1)) - 6'd1);
-      end
-      else if (preadd_level > 3'd2) begin
-        preadd_next_level = preadd_level - 3'd1;
-        preadd_next_base  = 6'd0;
-        preadd_next_j     = 5'((6'd1 << (preadd_level - 3'd2)) - 6'd1);
-      end
-      else begin
-        preadd_next_active = 1'b0;
-      end
+    else if (7'(base) + span < 7'(7'd1 << length_log2)) begin
+      base = 6'(7'(base) + span);
+      j    = 5'((6'd1 << (level - 3'd1)) - 6'd1);
     end
-  end
-
-  // A new group's first pre-add indices are formed a cycle after the group
-  // is taken, from registers, because the scheduler's group descriptor
-  // arrives late in the cycle.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      preadd_active <= 1'b0;
-      preadd_start  <= 1'b0;
-      preadd_write  <= 1'b0;
+    else if (level > 3'd2) begin
+      level = level - 3'd1;
+      base  = 6'd0;
+      j     = 5'((6'd1 << (level - 3'd1)) - 6'd1);
     end
     else begin
-      preadd_start <= take_group && preadd_next_active;
+      active = 1'b0;
+    end
+    return {active, level, base, j};
+  endfunction
+
+  // The indices run through two stages: a position two pre-adds ahead, and
+  // the indices of the next pre-add. An advance forms either a successor or
+  // the indices of one position, not both in series. Two advances after a
+  // take fill the stages, well before the first loads arrive.
+  logic        preadd_first_active;
+  logic        preadd_next_valid;
+  logic [5:0]  preadd_next_target;
+  logic [5:0]  preadd_next_source;
+  logic        position_valid;
+  logic [2:0]  position_level;
+  logic [5:0]  position_base;
+  logic [4:0]  position_j;
+  logic [14:0] position_successor;
+
+  assign preadd_first_active = (group.haar_log2 == 2'd0) && (group.segment_log2 >= 3'd2);
+  assign preadd_issue        = preadd_active && {1'b0, ~preadd_target & index_mask} < loaded_top
+                               && {1'b0, ~preadd_source & index_mask} < loaded_top;
+  assign preadd_advance      = preadd_issue || preadd_fill != 2'd0;
+  assign position_successor  = preadd_successor(position_level, position_base, position_j,
+                                                load_group.length_log2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      preadd_active     <= 1'b0;
+      preadd_fill       <= 2'd0;
+      preadd_next_valid <= 1'b0;
+      position_valid    <= 1'b0;
+      preadd_write      <= 1'b0;
+    end
+    else begin
       if (take_group) begin
-        preadd_active <= 1'b0;
+        preadd_active     <= 1'b0;
+        preadd_fill       <= preadd_first_active ? 2'd2 : 2'd0;
+        preadd_next_valid <= 1'b0;
+        position_valid    <= preadd_first_active;
       end
-      else if (preadd_start) begin
-        preadd_active <= 1'b1;
-      end
-      else if (preadd_issue) begin
-        preadd_active <= preadd_next_active;
+      else if (preadd_advance) begin
+        preadd_active     <= preadd_next_valid;
+        preadd_fill       <= preadd_fill - 2'(preadd_fill != 2'd0);
+        preadd_next_valid <= position_valid;
+        position_valid    <= position_valid && position_successor[14];
       end
       preadd_write <= preadd_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_group || preadd_issue) begin
-      preadd_level <= preadd_next_level;
-      preadd_base  <= preadd_next_base;
-      preadd_j     <= preadd_next_j;
+    if (take_group) begin
+      position_level <= group.segment_log2;
+      position_base  <= 6'd0;
+      position_j     <= 5'((6'd1 << (group.segment_log2 - 3'd1)) - 6'd1);
     end
-    if (preadd_start) begin
-      {preadd_target, preadd_source} <= preadd_indices(preadd_level, preadd_base, preadd_j,
-                                                       load_group.segment_log2);
+    else if (preadd_advance) begin
+      position_level <= position_successor[13:11];
+      position_base  <= position_successor[10:5];
+      position_j     <= position_successor[4:0];
     end
-    else if (preadd_issue) begin
-      {preadd_target, preadd_source} <= preadd_indices(preadd_next_level, preadd_next_base, preadd_next_j,
-                                                       load_group.segment_log2);
+    if (preadd_advance) begin
+      preadd_target                            <= preadd_next_target;
+      preadd_source                            <= preadd_next_source;
+      {preadd_next_target, preadd_next_source} <= preadd_indices(position_level, position_base, position_j,
+                                                                 load_group.segment_log2);
     end
     preadd_write_target <= preadd_target;
   end
@@ -367,7 +436,7 @@ module butterfly_unit
   logic   last_issue;
   logic   load_ready;
 
-  assign load_ready = load_group_valid && load_complete && !preadd_start && !preadd_active && !preadd_write;
+  assign load_ready = load_group_valid && load_complete && preadd_fill == 2'd0 && !preadd_active && !preadd_write;
   assign boundary   = load_ready && (!compute_group_valid || last_issue);
 
   always_ff @(posedge clk) begin
@@ -481,6 +550,11 @@ module butterfly_unit
       step.row_b        = base + segment - 6'd1 - {1'b0, j};
       step.pixel_offset = 5'(base >> 1) + j;
     end
+    return step;
+  endfunction
+
+  // each lane's bank addresses, decoded as a step moves into the step register
+  function automatic step_t read_decode(input step_t step);
     for (int lane = 0; lane < LANES; lane++) begin
       logic [5:0] g_read_index;
       logic [5:0] h_read_index;
@@ -493,20 +567,22 @@ module butterfly_unit
     return step;
   endfunction
 
-  logic       step_valid;
-  logic       step_last;
-  logic [2:0] step_level;
-  logic [5:0] step_base;
-  logic [4:0] step_j;
-  step_t      step;
-  logic [63:0] pending;
-
-  logic       next_valid;
-  logic       next_last;
-  logic [2:0] next_level;
-  logic [5:0] next_base;
-  logic [4:0] next_j;
-  group_t     next_group;
+  logic           step_valid;
+  logic           step_last;
+  logic           step_ready;
+  step_t          step;
+  butterfly_tag_t tag [1:4];
+  logic           ahead_valid;
+  step_t          ahead;
+  logic           after_valid;
+  logic [2:0]     after_level;
+  logic [5:0]     after_base;
+  logic [4:0]     after_j;
+  logic [14:0]    second;
+  logic [14:0]    third;
+  logic [14:0]    following;
+  logic           ahead_blocked;
+  logic           step_blocked;
 
   // successor of a sequence position; last when it has none
   function automatic logic [14:0] step_successor(input group_t g, input logic [2:0] level,
@@ -538,44 +614,74 @@ module butterfly_unit
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign issue      = step_valid && !pending[step.g_index] && !pending[step.h_index];
+  // The sequence runs two positions ahead of the issuing step: the step
+  // after it is decoded in a flop, and the one after that is held as a
+  // position. Both the step and the operand check that gates its issue come
+  // from flops, and an issue forms either a successor or a decode, not both
+  // in series. A butterfly's operands are busy while a butterfly that writes
+  // them back is in tags 1 to 3; its write lands at the end of tag 3.
+  function automatic logic operands_hit(input logic [5:0] g_index, input logic [5:0] h_index,
+                                        input logic live, input logic [5:0] index_a, input logic [5:0] index_b);
+    return live && (g_index == index_a || g_index == index_b || h_index == index_a || h_index == index_b);
+  endfunction
+
+  assign issue      = step_valid && step_ready;
+  assign step_last  = !ahead_valid;
   assign last_issue = issue && step_last;
+  assign second     = step_successor(load_group, 3'd1, 6'd0, 5'd0);
+  assign third      = step_successor(load_group, second[13:11], second[10:5], second[4:0]);
+  assign following  = step_successor(compute_group, after_level, after_base, after_j);
 
   always_comb begin
-    logic [14:0] successor;
-    next_group = boundary ? load_group : compute_group;
-    if (boundary) begin
-      next_level = 3'd1;
-      next_base  = 6'd0;
-      next_j     = 5'd0;
+    logic live [1:3];
+    for (int stage = 1; stage <= 3; stage++) begin
+      live[stage] = tag[stage].valid && tag[stage].write_back;
     end
-    else begin
-      successor  = step_successor(compute_group, step_level, step_base, step_j);
-      next_level = successor[13:11];
-      next_base  = successor[10:5];
-      next_j     = successor[4:0];
-    end
-    successor = step_successor(next_group, next_level, next_base, next_j);
-    next_last  = successor[14];
-    next_valid = boundary || (step_valid && !last_issue);
+    step_blocked  = operands_hit(step.g_index, step.h_index, live[1], tag[1].g_index, tag[1].h_index)
+                    || operands_hit(step.g_index, step.h_index, live[2], tag[2].g_index, tag[2].h_index);
+    ahead_blocked = operands_hit(ahead.g_index, ahead.h_index, step.write_back, step.g_index, step.h_index)
+                    || operands_hit(ahead.g_index, ahead.h_index, live[1], tag[1].g_index, tag[1].h_index)
+                    || operands_hit(ahead.g_index, ahead.h_index, live[2], tag[2].g_index, tag[2].h_index);
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      step_valid <= 1'b0;
+      step_valid  <= 1'b0;
+      ahead_valid <= 1'b0;
+      after_valid <= 1'b0;
+      step_ready  <= 1'b0;
     end
-    else if (boundary || issue) begin
-      step_valid <= next_valid;
+    else if (boundary) begin
+      step_valid  <= 1'b1;
+      ahead_valid <= !second[14];
+      after_valid <= !second[14] && !third[14];
+      step_ready  <= 1'b1;
+    end
+    else if (issue) begin
+      step_valid  <= ahead_valid;
+      ahead_valid <= after_valid;
+      after_valid <= after_valid && !following[14];
+      step_ready  <= !ahead_blocked;
+    end
+    else begin
+      step_ready  <= !step_blocked;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (boundary || issue) begin
-      step_level <= next_level;
-      step_base  <= next_base;
-      step_j     <= next_j;
-      step_last  <= next_last;
-      step       <= butterfly_step(next_group, next_level, next_base, next_j);
+    if (boundary) begin
+      step        <= read_decode(butterfly_step(load_group, 3'd1, 6'd0, 5'd0));
+      ahead       <= butterfly_step(load_group, second[13:11], second[10:5], second[4:0]);
+      after_level <= third[13:11];
+      after_base  <= third[10:5];
+      after_j     <= third[4:0];
+    end
+    else if (issue) begin
+      step        <= read_decode(ahead);
+      ahead       <= butterfly_step(compute_group, after_level, after_base, after_j);
+      after_level <= following[13:11];
+      after_base  <= following[10:5];
+      after_j     <= following[4:0];
     end
   end
 
@@ -583,7 +689,6 @@ module butterfly_unit
   // Butterfly pipeline tags: 1 multiply, 2 multiply, 3 add, 4 result
   // ---------------------------------------------------------------------------
 
-  butterfly_tag_t tag [1:4];
   logic [CB-1:0]  constant;
 
   always_ff @(posedge clk) begin
@@ -604,6 +709,7 @@ module butterfly_unit
     tag[1].write_back   <= step.write_back;
     tag[1].last_level   <= step.last_level;
     tag[1].group_last   <= step_last;
+    tag[1].phase_end    <= step_last && phase_last_group(compute_group);
     tag[1].g_index      <= step.g_index;
     tag[1].h_index      <= step.h_index;
     tag[1].lane_pass    <= step.lane_pass;
@@ -625,27 +731,6 @@ module butterfly_unit
       tag[stage][$bits(butterfly_tag_t)-2:0] <= tag[stage-1][$bits(butterfly_tag_t)-2:0];
     end
     constant <= butterfly_constants_pkg::BUTTERFLY_CONSTANT[step.constant_index];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Scoreboard
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pending <= '0;
-    end
-    else begin
-      for (int entry = 0; entry < 64; entry++) begin
-        if (issue && step.write_back && (step.g_index == 6'(entry) || step.h_index == 6'(entry))) begin
-          pending[entry] <= 1'b1;
-        end
-        else if (tag[3].valid && tag[3].write_back
-                 && (tag[3].g_index == 6'(entry) || tag[3].h_index == 6'(entry))) begin
-          pending[entry] <= 1'b0;
-        end
-      end
-    end
   end
 
   // ===========================================================================
@@ -700,6 +785,7 @@ module butterfly_unit
   logic [3:0]               drain_word_a;
   logic [3:0]               drain_word_b;
   logic                     drain_last;
+  logic                     drain_phase_end;
   group_t                   drain_group;
 
   assign row_output = tag[4].valid && tag[4].last_level && !tag[4].group.column;
@@ -753,11 +839,12 @@ module butterfly_unit
   );
 
   always_ff @(posedge drain_clk) begin
-    drain        <= assembly_next;
-    drain_word_a <= tag[4].word_a;
-    drain_word_b <= tag[4].word_b;
-    drain_last   <= tag[4].group_last;
-    drain_group  <= tag[4].group;
+    drain           <= assembly_next;
+    drain_word_a    <= tag[4].word_a;
+    drain_word_b    <= tag[4].word_b;
+    drain_last      <= tag[4].group_last;
+    drain_phase_end <= tag[4].phase_end;
+    drain_group     <= tag[4].group;
   end
 
   always_ff @(posedge clk) begin
@@ -856,23 +943,24 @@ module butterfly_unit
   // Pixel store writes
   // ===========================================================================
 
+  // sat16(rnd(value, 4)) for X, sat16(rnd(value, 6)) otherwise. The limits
+  // are tested on the truncated value, beside the rounding increment rather
+  // than after it.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [15:0] pixel_format(input sample_t value, input logic chroma_x);
-    logic signed [SAMPLE_BITS:0] source;
-    source = $signed({value[SAMPLE_BITS-1], value});
-    if (chroma_x) begin
-      source = (source + 25'sd8) >>> 4;
-    end
-    else begin
-      source = (source + 25'sd32) >>> 6;
-    end
-    if (source > 25'sd32767) begin
+    logic [19:0] truncated;
+    logic        round;
+    truncated = chroma_x ? value[23:4] : {{2{value[23]}}, value[23:6]};
+    round     = chroma_x ? value[3] : value[5];
+    if (!truncated[19] && (truncated[18:15] != 4'h0 || (&truncated[14:0] && round))) begin
       return 16'h7FFF;
     end
-    if (source < -25'sd32768) begin
+    if (truncated[19] && truncated[18:15] != 4'hF) begin
       return 16'h8000;
     end
-    return source[15:0];
+    return truncated[15:0] + 16'(round);
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     logic [8:0] address;
@@ -930,10 +1018,11 @@ module butterfly_unit
   // ---------------------------------------------------------------------------
 
   // While the lanes are idle and the last group of a non-final phase is
-  // still in the pipeline, a group of the other channel is not taken. That
-  // channel's next phase becomes ready a few cycles later and would otherwise
-  // wait behind a whole load; it is usually the B channel, whose half the
-  // next varblock is waiting for.
+  // still in the pipeline, the scheduler holds the other channel's groups.
+  // The first channel's next phase becomes ready a few cycles later and
+  // would otherwise wait behind a whole load; it is usually the B channel,
+  // whose half the next varblock is waiting for. The last group of a phase
+  // is marked as it issues, so the hold comes from flops.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic phase_last_group(input group_t g);
     if (g.final_pass) begin
@@ -949,18 +1038,38 @@ module butterfly_unit
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    phase_ending = drain_active && drain_step != 2'd3 && drain_last && phase_last_group(drain_group)
-                   && drain_group.slot != group.slot;
-    for (int stage = 1; stage <= 4; stage++) begin
-      if (tag[stage].valid && tag[stage].group_last && phase_last_group(tag[stage].group)
-          && tag[stage].group.slot != group.slot) begin
-        phase_ending = 1'b1;
+  // The hold is formed from the pipeline's next state and kept in a flop per
+  // slot, so that the scheduler's choice starts from flops. A take ends it,
+  // as the load stage is then busy.
+  always_ff @(posedge clk) begin
+    logic       drain_next;
+    logic [1:0] drain_step_next;
+    logic       drain_end_next;
+    logic       drain_slot_next;
+    logic       ending;
+    drain_next      = drain_load || (drain_active && drain_step != 2'd3);
+    drain_step_next = drain_load ? 2'd0 : drain_step + 2'd1;
+    drain_end_next  = drain_load ? tag[4].phase_end : drain_phase_end;
+    drain_slot_next = drain_load ? tag[4].group.slot : drain_group.slot;
+    for (int s = 0; s < 2; s++) begin
+      ending = drain_next && drain_step_next != 2'd3 && drain_end_next && drain_slot_next != 1'(s);
+      if (issue && step_last && phase_last_group(compute_group) && compute_group.slot != 1'(s)) begin
+        ending = 1'b1;
+      end
+      for (int stage = 1; stage <= 3; stage++) begin
+        if (tag[stage].valid && tag[stage].phase_end && tag[stage].group.slot != 1'(s)) begin
+          ending = 1'b1;
+        end
+      end
+      if (reset) begin
+        slot_hold[s] <= 1'b0;
+      end
+      else begin
+        slot_hold[s] <= ending && !take_group && !(load_group_valid && !boundary)
+                        && !(boundary || (compute_group_valid && !last_issue));
       end
     end
   end
-
-  assign hold_pick = !load_group_valid && !compute_group_valid && phase_ending;
 
   assign unit_idle = !load_group_valid && !compute_group_valid && !drain_active
                      && !tag[1].valid && !tag[2].valid && !tag[3].valid && !tag[4].valid
@@ -974,7 +1083,10 @@ module butterfly_unit
     if (!reset) begin
       assert (!(drain_load && drain_active && drain_step != 2'd3));
       assert (!store_collision);
-      assert (!(boundary && pending != '0));
+      assert (!(boundary && ((tag[1].valid && tag[1].write_back) || (tag[2].valid && tag[2].write_back)
+                             || (tag[3].valid && tag[3].write_back))));
+      assert (!(take_group && (return_valid[0] != '0 || return_valid[1] != '0
+                               || return_valid[2] != '0 || return_valid[3] != '0)));
     end
   end
 

@@ -43,62 +43,122 @@ module input_writer
   // Token FIFO
   // ===========================================================================
 
-  logic [1:0]  fifo_kind    [CREDITS];
-  logic [63:0] fifo_payload [CREDITS];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  fifo_count;
-  logic        pop;
+  // The head token sits in a register of its own, so that the token
+  // decisions start from flops and not from the entry multiplexer. A token
+  // that finds the FIFO empty goes straight into the head, and the head and
+  // the entries together hold CREDITS tokens.
+  localparam int DEPTH        = CREDITS - 1;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+
+  logic [1:0]            entry_kind    [DEPTH];
+  logic [63:0]           entry_payload [DEPTH];
+  pointer_t              write_pointer;
+  pointer_t              read_pointer;
+  logic [COUNT_BITS-1:0] stored;
+  logic                  pop;
+  logic                  head_valid;
+  logic                  head_free;
+  logic                  head_bypass;
+  logic                  store;
+  logic                  unstore;
+  logic [63:0]           incoming;
+
+  function automatic pointer_t pointer_step(input pointer_t pointer);
+    return pointer == pointer_t'(DEPTH - 1) ? '0 : pointer + pointer_t'(1);
+  endfunction
+
+  assign incoming    = cfl_kind == TOKEN_PAIR ? cfl_pair : {2'b00, cfl_block};
+  assign head_free   = !head_valid || pop;
+  assign head_bypass = head_free && stored == '0;
+  assign store       = cfl_valid && !head_bypass;
+  assign unstore     = head_free && stored != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
-      fifo_count    <= 5'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      head_valid    <= 1'b0;
     end
     else begin
-      if (cfl_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+      if (store) begin
+        write_pointer <= pointer_step(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+      if (unstore) begin
+        read_pointer <= pointer_step(read_pointer);
       end
-      fifo_count <= fifo_count + 5'(cfl_valid) - 5'(pop);
+      stored <= stored + COUNT_BITS'(store) - COUNT_BITS'(unstore);
+      if (head_free) begin
+        head_valid <= unstore || cfl_valid;
+      end
     end
   end
 
-  for (genvar i = 0; i < CREDITS; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;
     logic [1:0]  kind;
     logic [63:0] payload;
 
     clock_gate u_clock_gate (
       .clk_in      (clk),
-      .enable      ((cfl_valid && write_pointer == 4'(i)) | reset),
+      .enable      ((store && write_pointer == pointer_t'(i)) | reset),
       .test_enable (scan_en),
       .clk_out     (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
       kind    <= cfl_kind;
-      payload <= cfl_kind == TOKEN_PAIR ? cfl_pair : {2'b00, cfl_block};
+      payload <= incoming;
     end
 
-    assign fifo_kind[i]    = kind;
-    assign fifo_payload[i] = payload;
+    assign entry_kind[i]    = kind;
+    assign entry_payload[i] = payload;
   end
 
-  assign credit_return = pop;
+  // head register
+  logic        head_clk;
+  logic [1:0]  head_kind_bits;
+  logic [63:0] head_payload;
 
-  logic         head_valid;
+  clock_gate u_head_gate (
+    .clk_in      (clk),
+    .enable      (unstore | (head_bypass & cfl_valid) | reset),
+    .test_enable (scan_en),
+    .clk_out     (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (stored != '0) begin
+      head_kind_bits <= entry_kind[read_pointer];
+      head_payload   <= entry_payload[read_pointer];
+    end
+    else begin
+      head_kind_bits <= cfl_kind;
+      head_payload   <= incoming;
+    end
+  end
+
+  // The credit goes back a cycle after the pop, from a flop, so that the
+  // front end's credit count does not wait on this unit's token decisions.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_return <= 1'b0;
+    end
+    else begin
+      credit_return <= pop;
+    end
+  end
+
   token_kind_t  head_kind;
   block_t       head_block;
   sample_pair_t head_pair;
 
-  assign head_valid = fifo_count != 5'd0;
-  assign head_kind  = token_kind_t'(fifo_kind[read_pointer]);
-  assign head_block = fifo_payload[read_pointer][$bits(block_t)-1:0];
-  assign head_pair  = fifo_payload[read_pointer];
+  assign head_kind  = token_kind_t'(head_kind_bits);
+  assign head_block = head_payload[$bits(block_t)-1:0];
+  assign head_pair  = head_payload;
 
   logic [1:0] unused_llf;
   assign unused_llf = head_pair.llf;
@@ -256,8 +316,12 @@ module input_writer
   logic [2:0] buffer_cols_log2;
   logic [2:0] buffer_rows_done;
   logic       buffer_free;
+  logic       row_granted;
 
-  assign buffer_free = !buffer_valid || (write_grant && buffer_word);
+  // The buffer takes a new row only once both words have been granted, a
+  // cycle after the last grant. A row needs four pairs, so this costs
+  // nothing while grants follow the requests.
+  assign buffer_free = !buffer_valid;
 
   always_comb begin
     collect_next = collect;
@@ -347,6 +411,7 @@ module input_writer
       haar_half       <= 1'b0;
       buffer_valid    <= 1'b0;
       buffer_word     <= 1'b0;
+      row_granted     <= 1'b0;
       rows_written[0] <= 7'd0;
       rows_written[1] <= 7'd0;
     end
@@ -389,12 +454,18 @@ module input_writer
         end
       end
 
+      // The row count follows the grant of a row's last word by a cycle, so
+      // that it does not wait on the bank arbitration. The buffer still
+      // holds the row's slot and count in that cycle.
       if (write_grant) begin
         buffer_word <= ~buffer_word;
         if (buffer_word) begin
           buffer_valid <= 1'b0;
-          rows_written[buffer_slot] <= rows_written[buffer_slot] + 7'(buffer_rows_done);
         end
+      end
+      row_granted <= write_grant && buffer_word;
+      if (row_granted) begin
+        rows_written[buffer_slot] <= rows_written[buffer_slot] + 7'(buffer_rows_done);
       end
       if (release_held || move_row || haar_move) begin
         buffer_valid <= 1'b1;
@@ -588,7 +659,7 @@ module input_writer
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(cfl_valid && fifo_count == 5'(CREDITS) && !pop));
+      assert (!(store && stored == COUNT_BITS'(DEPTH)));
     end
   end
 

@@ -446,10 +446,11 @@ module xyb_converter
     end
   end
 
-  // stage 1 : B16 = sat16(rnd(B, 6))
+  // stage 1 : B16 = sat16(rnd(B, 6)), and 4·Y16 + CBRT_BIAS for L and M
   logic signed [PIXEL_BITS-1:0] luma_1;
   logic signed [PIXEL_BITS-1:0] chroma_1;
   logic signed [PIXEL_BITS-1:0] blue_1;
+  logic signed [18:0]           luma_biased_1 [2];
   logic signed [18:0]           blue_rounded;
 
   assign blue_rounded = 19'((25'(blue_0) + 25'sd32) >>> 6);
@@ -458,6 +459,9 @@ module xyb_converter
     if (advance) begin
       luma_1   <= luma_0;
       chroma_1 <= chroma_0;
+      for (int channel = 0; channel < 2; channel++) begin
+        luma_biased_1[channel] <= 19'(luma_0) * 19'sd4 + 19'(job_cbrt_bias[channel]);
+      end
       if (blue_rounded > 19'sd32767) begin
         blue_1 <= 16'sh7fff;
       end else if (blue_rounded < -19'sd32768) begin
@@ -473,8 +477,8 @@ module xyb_converter
 
   always_ff @(posedge pipeline_clk) begin
     if (advance) begin
-      cube_root_2[0] <= 19'(luma_1) * 19'sd4 + 19'(chroma_1) + 19'(job_cbrt_bias[0]);
-      cube_root_2[1] <= 19'(luma_1) * 19'sd4 - 19'(chroma_1) + 19'(job_cbrt_bias[1]);
+      cube_root_2[0] <= luma_biased_1[0] + 19'(chroma_1);
+      cube_root_2[1] <= luma_biased_1[1] - 19'(chroma_1);
       cube_root_2[2] <= 19'(blue_1) * 19'sd4 + 19'(job_cbrt_bias[2]);
     end
   end

@@ -136,6 +136,7 @@ module yatton_idct
   logic             group_valid;
   group_t           group;
   logic             group_ready;
+  logic [1:0]       slot_hold;
   logic             row_group_done;
   logic             row_group_done_slot;
   logic             column_group_done;
@@ -293,6 +294,7 @@ module yatton_idct
     .group_valid             (group_valid),
     .group                   (group),
     .group_ready             (group_ready),
+    .slot_hold               (slot_hold),
     .row_group_done          (row_group_done),
     .row_group_done_slot     (row_group_done_slot),
     .column_group_done       (column_group_done),
@@ -316,6 +318,7 @@ module yatton_idct
     .group_valid            (group_valid),
     .group                  (group),
     .group_ready            (group_ready),
+    .slot_hold              (slot_hold),
     .row_group_done         (row_group_done),
     .row_group_done_slot    (row_group_done_slot),
     .column_group_done      (column_group_done),

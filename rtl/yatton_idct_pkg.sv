@@ -69,7 +69,9 @@ package yatton_idct_pkg;
   // Front-end token stream
   // ---------------------------------------------------------------------------
 
-  localparam int CREDITS = 16;
+  // A credit comes back about 24 cycles after its pair is issued, so the
+  // credits cover most of that loop.
+  localparam int CREDITS = 20;
 
   typedef enum logic [1:0] {
     TOKEN_PAIR  = 2'd0,

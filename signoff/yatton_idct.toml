@@ -5,10 +5,14 @@
 include = "signoff/yatton_idct.limits.toml"
 design  = "design.json"
 
+# The flow's build folder; another one is chosen with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/yatton_idct.v"
-odb   = "build/flow/eco.odb"
-gds   = "build/flow/eco.gds"
+synth = "$flow/synth/yatton_idct.v"
+odb   = "$flow/eco.odb"
+gds   = "$flow/eco.gds"
 
 # The technology is the kit's less M8, M9 and their cuts, derived at build
 # time by flow/derive_platform.py.
