@@ -126,12 +126,13 @@ $(REPORTS)/synth_units.txt: $(NETLIST) flow/report_synth.py
 # Physical flow through placement
 # =============================================================================
 
-# The outline is fixed, so that the supply feed lattice of the sign-off
-# configuration stays on it. It came from the rule (macros plus synthesized
-# cells, 27,182 um2, over 0.56 at an aspect of 1.2); with CORE_WIDTH and
-# CORE_HEIGHT set empty the floorplan applies the rule afresh.
-export CORE_WIDTH       ?= 381.024
-export CORE_HEIGHT      ?= 317.52
+# The outline is fixed at RTL freeze, so that the supply feed lattice of the
+# sign-off configuration stays on it. It follows the rule: macros (40,562.6
+# um2) plus the synthesized cells of the frozen RTL (25,773.3 um2), over
+# 0.56, at an aspect of 1.2, snapped to sites and to 2.16 um in height. With
+# CORE_WIDTH and CORE_HEIGHT set empty the floorplan applies the rule afresh.
+export CORE_WIDTH       ?= 377.028
+export CORE_HEIGHT      ?= 313.2
 export CORE_UTILIZATION ?= 0.56
 export CORE_ASPECT      ?= 1.2
 export PLACE_DENSITY ?= 0.45

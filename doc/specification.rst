@@ -863,9 +863,24 @@ caused the abort is then processed normally.
 
 The core area is the macro area plus the synthesized cell area, divided by
 0.56. The macros cover 40,563 um2 (7 x 20.33 um x 166.6 um and
-12 x 16.72 um x 84.0 um). With 9,000 um2 of cells the core is about
-88,500 um2, for example 326 um by 272 um (aspect 1.20). The outline is fixed
-at RTL freeze from the synthesized area then measured.
+12 x 16.72 um x 84.0 um). The outline is fixed at RTL freeze from the
+synthesized area then measured.
+
+The RTL is frozen as of commit 92702c5.
+Synthesis of the frozen RTL gives 206,423 cells with 25,773 um2 of cell
+area, so the core is (40,563 + 25,773) / 0.56 = 118,457 um2. At an aspect of
+1.2, with the width snapped to whole sites (0.054 um) and the height to
+2.16 um, the outline is given below. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+.. table:: Outline at RTL freeze
+
+   ======  ===========  ===========  ============
+   Part    Width (um)   Height (um)  Area (um2)
+   ======  ===========  ===========  ============
+   Core    377.028      313.200      118,085
+   Die     381.348      317.520      121,086
+   ======  ===========  ===========  ============
 
 10.2 Placement of units and macros
 ----------------------------------

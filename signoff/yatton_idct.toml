@@ -64,7 +64,7 @@ from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
 
 # Feed points on the M7 straps, on a 50 um lattice for each net, with VSS
-# offset 25 um in x and y from VDD, for the core of 381.024 x 317.52 um at
+# offset 25 um in x and y from VDD, for the core of 377.028 x 313.2 um at
 # (2.16, 2.16). flow/power_sources.py writes them for another outline.
 sources.VDD = [
     ["M7",  27.16,  27.16], ["M7",  77.16,  27.16], ["M7", 127.16,  27.16], ["M7", 177.16,  27.16], ["M7", 227.16,  27.16], ["M7", 277.16,  27.16], ["M7", 327.16,  27.16], ["M7", 377.16,  27.16],
