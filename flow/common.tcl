@@ -45,6 +45,27 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports scan_en]
 }
 
+# With M8 and M9 gone, the derived stack has Pad right above M7 and no cut
+# layer between. For a guide on a rect-only or right-way-only layer, track
+# assignment takes the default via to the layer above, which M7 lacks, and
+# stops with a segmentation fault. The two M7 rules are lifted while the
+# detailed router runs and set back before the database is saved. The
+# router may then jog M7 in the wrong direction; the sign-off routing check
+# judges those shapes against the full rules.
+proc lift_top_layer_rules {} {
+    set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+    set ::top_layer_rules [list [$layer isRectOnly] [$layer isRightWayOnGridOnly]]
+    $layer setRectOnly 0
+    $layer setRightWayOnGridOnly 0
+}
+
+proc restore_top_layer_rules {} {
+    set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+    lassign $::top_layer_rules rect_only right_way
+    $layer setRectOnly $rect_only
+    $layer setRightWayOnGridOnly $right_way
+}
+
 proc routing_layers {} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock M4-$::env(MAX_ROUTING_LAYER)

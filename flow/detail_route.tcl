@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# detail_route.tcl : detailed routing on M2 to M7
+# detail_route.tcl : detailed routing of the signal layers
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -17,6 +17,9 @@ if {$pad ne "NULL" && [[ord::get_db_block] findTrackGrid $pad] eq "NULL"} {
 }
 
 routing_layers
-detailed_route -output_drc [file join $reports detail_route_drc.rpt] -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+lift_top_layer_rules
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc [file join $reports detail_route_drc.rpt] -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+restore_top_layer_rules
 
 save_stage

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl : global routing on M2 to M7 and congestion report
+# global_route.tcl : global routing and congestion report
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
