@@ -18,8 +18,7 @@ if {$pad ne "NULL" && [[ord::get_db_block] findTrackGrid $pad] eq "NULL"} {
 
 routing_layers
 lift_top_layer_rules
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc [file join $reports detail_route_drc.rpt] -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+detailed_route -output_drc [file join $reports detail_route_drc.rpt] -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 restore_top_layer_rules
 
 save_stage

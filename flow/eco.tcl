@@ -87,8 +87,7 @@ if {$violations} {
     global_route -end_incremental
 
     lift_top_layer_rules
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -output_drc [file join $reports eco_drc.rpt] -verbose 1
+    detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
     restore_top_layer_rules
     filler_placement $::env(FILL_CELLS)
     global_connect

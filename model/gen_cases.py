@@ -26,7 +26,8 @@ import cycle_model  # noqa: E402
 import weight_map  # noqa: E402
 import yatton_model as model  # noqa: E402
 
-CASES = ("workload", "strategies", "stalls", "frames", "errors", "after_reset", "registers")
+CASES = ("workload", "strategies", "stalls", "frames", "errors", "after_reset", "short_reset",
+         "registers")
 
 OP_WRITE, OP_READ, OP_WRITE_ERROR, OP_READ_ERROR = 0x01, 0x02, 0x03, 0x04
 OP_READ_IGNORE, OP_POLL_IDLE, OP_WAIT_PIXELS, OP_HOLD_READY = 0x05, 0x06, 0x07, 0x08
@@ -533,6 +534,27 @@ def case_after_reset(values):
     return case
 
 
+def case_short_reset(values):
+    """Bypass DCT8 blocks for a two-cycle core reset with the output stalled.
+    The reset leaves pixel 3 of the first block in the output with pixel 4
+    one stage behind it, so a steep horizontal ramp in B makes the two differ
+    in the upper byte of B."""
+    generator = numpy.random.default_rng(108)
+    case = CaseBuilder("short_reset")
+    case.load_weights(tables_of([model.DCT8]), values)
+    case.poll_idle()
+    case.frame(True)
+    for tag in range(3):
+        block = make_block(generator, model.DCT8, tag)
+        if tag == 0:
+            block.values[model.CHANNEL_B][0, 1] = 24
+        case.block(block)
+    first = case.tile.delivered[0].pixels
+    if (first[3] >> 40) & 0xFF == (first[4] >> 40) & 0xFF:
+        raise AssertionError("short_reset: pixels 3 and 4 share the upper byte of B")
+    return case
+
+
 def case_registers(values):
     case = CaseBuilder("registers")
     tile = case.tile
@@ -627,6 +649,7 @@ BUILDERS = {
     "frames": case_frames,
     "errors": case_errors,
     "after_reset": case_after_reset,
+    "short_reset": case_short_reset,
     "registers": case_registers,
 }
 
@@ -728,6 +751,7 @@ CASE_TEXT = {
     "frames": "bypass switches, mid-frame commit, copy overwrite that must wait",
     "errors": "aborts, one without input credit, strategies out of scope, reserved beats, weight access, parity",
     "after_reset": "short mix with its own weight load, sent after a reset",
+    "short_reset": "bypass DCT8 blocks, the first with a ramp in B, for a two-cycle reset",
     "registers": "register reset values, patterns, errors, weight access",
 }
 

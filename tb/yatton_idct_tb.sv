@@ -585,6 +585,10 @@ module yatton_idct_tb;
   // Pixel sink and checker
   // ---------------------------------------------------------------------------
 
+  // written by the reset rules, read by the sink
+  int reset_edges   = 0;
+  int release_edges = 1_000;
+
   // written by the test sequence
   int  sink_epoch    = 0;
   int  sink_next     = 0;
@@ -620,7 +624,7 @@ module yatton_idct_tb;
     end
 
     // pixel held until taken
-    if (core_rst_n && sink_prev_run && sink_prev_valid && !sink_prev_taken) begin
+    if (core_rst_n && sink_prev_run && reset_edges == 0 && sink_prev_valid && !sink_prev_taken) begin
       if (!pix_valid)
         fail($sformatf("pix_valid fell before pixel %0d was taken", pixels_received));
       else if (pix_data !== sink_prev_data || pix_last !== sink_prev_last)
@@ -715,12 +719,11 @@ module yatton_idct_tb;
   // Reset rules at the streams (C1, P1)
   // ---------------------------------------------------------------------------
 
-  int reset_edges   = 0;
-  int release_edges = 1_000;
-
   // The reset passes a two-flop synchronizer, so the outputs fall at the
   // third edge after the port falls and are judged from the fourth edge on,
-  // and stay low for three edges after the port rises.
+  // and stay low for three edges after the port rises. A pulse of one or two
+  // edges is judged from the fourth edge after its fall, so reset_edges keeps
+  // its count until three edges after the rise.
   always @(posedge core_clk) begin : reset_rules
     if (!core_rst_n) begin
       reset_edges++;
@@ -728,11 +731,11 @@ module yatton_idct_tb;
       if (reset_edges >= 4 && (coef_ready || pix_valid))
         fail($sformatf("coef_ready %0b pix_valid %0b during core reset", coef_ready, pix_valid));
     end else begin
-      reset_edges = 0;
       if (release_edges < 1_000) release_edges++;
-      if (release_edges <= 3 && (coef_ready || pix_valid))
+      if (release_edges <= 3 && reset_edges + release_edges >= 4 && (coef_ready || pix_valid))
         fail($sformatf("coef_ready %0b pix_valid %0b at edge %0d after core reset", coef_ready, pix_valid,
                        release_edges));
+      if (release_edges > 3) reset_edges = 0;
     end
   end
 
@@ -1421,6 +1424,67 @@ module yatton_idct_tb;
     model_weight_data0   = '0;
   endtask
 
+  // A core reset of two cycles while the output is stalled. The converter
+  // pipeline moves one stage in the second cycle, so pix_data shows the
+  // pixel that sat one stage behind the last, and keeps it while pix_valid
+  // is low. In the first cycle the row buffers load the pixel store's last
+  // read word, and in the second one sample of it enters stage 0. That
+  // sample leaves just ahead of the next varblock's first pixel.
+  task automatic short_core_reset();
+    logic [47:0] ahead;
+    int          stalled_pixels;
+    bit          found;
+
+    load_case("short_reset");
+    stalled_pixels = int'(case_blocks[0][15:0]);
+    ready_mode = READY_LOW;
+    restart_sink(pixel_count);
+    start_stream(1'b0, NO_LIMIT, first_trigger());
+    run_program();
+    while (!pix_valid) @(posedge core_clk);
+    wait_core(40);
+
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b0;
+    repeat (2) @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    stop_stream();
+    wait_core(3);
+    sink_silent = 1'b1;
+    restart_sink(0);
+    model_weight_address = '0;
+    model_weight_data0   = '0;
+
+    // pixel 3 held while invalid
+    repeat (20) begin
+      if (pix_valid || pix_data !== case_pixels[3][47:0])
+        fail($sformatf("after a two-cycle core reset pix_valid %0b pix_data %012h, expected pixel 3 %012h",
+                       pix_valid, pix_data, case_pixels[3][47:0]));
+      @(posedge core_clk);
+    end
+
+    // sample ahead of the next first pixel, Y and X as in bypass
+    sink_silent = 1'b0;
+    ready_mode  = READY_HIGH;
+    restart_sink(pixel_count);
+    start_stream(1'b0, NO_LIMIT, NO_LIMIT);
+    ahead = pix_data;
+    while (!pix_valid) begin
+      ahead = pix_data;
+      @(posedge core_clk);
+    end
+    found = 1'b0;
+    for (int pixel = 0; pixel < stalled_pixels; pixel++)
+      if (case_pixels[pixel][31:0] == ahead[31:0]) found = 1'b1;
+    if (!found)
+      fail($sformatf("pix_data %012h ahead of the first pixel after a two-cycle core reset: %s",
+                     ahead, "Y and X match no pixel of the stalled varblock"));
+    finish_stream();
+    check_clean_end();
+  endtask
+
   task automatic check_reset_values();
     expect_read(REG_ID, ID_VALUE, "ID after core reset");
     expect_read(REG_CONTROL, 32'h0, "CONTROL after core reset");
@@ -1503,6 +1567,8 @@ module yatton_idct_tb;
     start_stream(1'b0, NO_LIMIT, NO_LIMIT);
     finish_stream();
     check_clean_end();
+
+    short_core_reset();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1556,6 +1622,51 @@ module yatton_idct_tb;
     repeat (6) @(posedge apb_pclk);
     #(apb_period * 0.33) apb_presetn = 1'b1;
     apb_done = -1.0;
+  endtask
+
+  // An APB reset in the access of a weight read, with the core clock slowed
+  // to 100 ns. The request falls after the core has entered ACCESS, and the
+  // next transfer raises it again before weight_done, so the core must drop
+  // the cut read and serve the new one. At the specified clocks the APB
+  // side's settle time keeps the new request out of the access.
+  task automatic apb_reset_in_slow_access(input int key);
+    logic [31:0] rdata;
+    bit          error, cut;
+    real         fast_high, fast_low;
+
+    expect_write(REG_WEIGHT_ADDR, 32'(key), 4'hF, 1'b0, "weight address before a slow read");
+    fast_high = core_high;
+    fast_low  = core_low;
+    @(posedge core_clk);
+    core_high = 50.0;
+    core_low  = 50.0;
+    wait_core(2);
+
+    // The core enters ACCESS at the eighth core edge after the request
+    // rises and sees weight_done at the thirteenth. The request falls
+    // after the seventh and stays low for about 100 ns.
+    fork
+      apb_access(1'b0, REG_WEIGHT_DATA0, '0, 4'h0, 1'b0, rdata, error, cut);
+      begin
+        do @(posedge apb_pclk); while (!(apb_psel && apb_penable));
+        wait_core(7);
+        #(apb_period * 0.2) apb_presetn = 1'b0;
+        repeat (3) @(posedge apb_pclk);
+        #(apb_period * 0.33) apb_presetn = 1'b1;
+      end
+    join
+    if (!cut) fail("weight read completed before the APB reset");
+    apb_access(1'b0, REG_ID, '0, 4'h0, 1'b1, rdata, error, cut);
+    if (error || rdata != ID_VALUE)
+      fail($sformatf("ID read after an APB reset in a slow weight read returned %08h with PSLVERR %0b",
+                     rdata, error));
+
+    @(posedge core_clk);
+    core_high = fast_high;
+    core_low  = fast_low;
+    wait_core(2);
+    check_weight(key, "weight after a cut slow read");
+    model_weight_address = 14'(key);
   endtask
 
   task automatic test_apb_reset();
@@ -1634,6 +1745,8 @@ module yatton_idct_tb;
       model_weight_data0   = word[18:0];
       $display("NOTE weight write cut in its setup phase %s", effect);
     end
+
+    apb_reset_in_slow_access(weight_keys[5]);
   endtask
 
   // ---------------------------------------------------------------------------
