@@ -11,9 +11,10 @@ Yatton-IDCT runs
 
 Each run that decided something is listed below. Timing is at the slow
 corner in ``func`` mode with 5% OCV, 10% on the macros and the specification's
-uncertainties. Before the clock tree, clocks are ideal and wires are
-estimated from placement, so these figures are estimates. Overflow and DRC
-count need global and detailed routing, which no run has reached yet.
+uncertainties; hold is at the fast corner. Before the clock tree, clocks are
+ideal. Wires are estimated from placement, or from the global routes where
+the stage reached is global routing, so every figure here is an estimate.
+Cell area excludes the 19 macros (40,563 um2).
 
 .. table:: Runs
 
@@ -26,13 +27,26 @@ count need global and detailed routing, which no run has reached yet.
         SLVT offered
    04   full RTL, restructuring map,  placement       -479.7   -2,733.7      +30.6     --        --     224,297     29,619
         LVT and RVT only
+   05   run 04 through the tree,      global route    -596.4   -3,890.3      -45.8     0         --     231,172     32,170
+        hold repair only
+   06a  frozen RTL, outline of 04     placement       -146.2   -14.4         +30.5     --        --     217,687     29,045
+   06b  frozen RTL, frozen outline    global route    -129.5   -38.4         -41.6     0         --     224,784     31,641
    ===  ============================  ==============  =======  ============  ========  ========  =====  ==========  ===========
 
-Run 04 is the last complete run. Its RTL is that of commit ``2f8910c`` and
-its flow that of commit ``b710a60`` with synthesis restricted to LVT and
-RVT. Cell area excludes the 19 macros (40,563 um2). The records of runs 01
-and 02 and of the scan chains are in this folder. Run 03 and 04 are described
-in 03_mapping_and_vt.rst.
+Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
+run 04's placed database through the clock tree, scan stitching, hold repair
+and global routing while the back-end stages were being brought up (commits
+``55eb9b8`` to ``fe70206``, see its record); its detailed routing first
+stopped on a router fault and was then left for run 06b. Run 06 is the
+RTL frozen at commit ``92702c5``: 06a was placed on run 04's outline, 06b on
+the outline fixed at freeze, and 06b went on through the tree, scan, setup
+and hold repair and global routing with the flow of commits ``92702c5`` to
+``15ffda5``.
+After repair and before routing, 06b read -81.2 ps (TNS -14.3 ns) of setup
+and -33.7 ps of hold. Its detailed routing was running when this table was
+written, so it has no DRC count yet. The records of the runs are in this
+folder (05_first_full_pass.rst and 06_registered_engine.rst for the last
+two).
 
 2. Other runs
 =============
@@ -42,12 +56,16 @@ in 03_mapping_and_vt.rst.
    ==================================================  ======================================================
    Run                                                 Result
    ==================================================  ======================================================
-   ``signoff run --only lock,design``                  PASS, 2 of 2 checks
-   ``signoff run --only bench``                        PASS, 14 of 14 items; workload 4.034 cycles per pixel
-                                                       (commit ``870b0bf``)
-   ``signoff run --only mutants``                      PASS, 2 of 2 items, 6 survivors (commit ``05d6a90``)
-   ten bench runs on commit ``2f8910c``                all BENCH PASS; workload 3.937 cycles per pixel
+   ``signoff run --only lock,design,bench,coverage``   PASS; five bench runs in 148 s, workload 3.874 cycles
+                                                       per pixel; lines 99.85%, branches 99.74% (commit
+                                                       ``15ffda5``)
+   ``signoff run --only mutants``                      PASS, 2 of 2 items, 6 survivors (commit ``92702c5``);
+                                                       survivors 7, 92 and 96 caught by the tests of commit
+                                                       ``15ffda5``, each rerun alone
+   ``signoff run --early`` on CI's database            PASS, 5 checks (commit ``55eb9b8``)
+   ``make ci``                                         PASS, 41 floorplan items and both modes' constraint
+                                                       checks (commit ``55eb9b8``)
    ``python3 model/yatton_model.py``                   tolerance PASS: RGB 1.31e-3 max, 1.33e-4 RMS
-   ``python3 model/cycle_model.py``                    3.720 cycles per pixel at ``LANES`` = 4, no deadlock
+   ``python3 model/cycle_model.py``                    3.706 cycles per pixel at ``LANES`` = 4, no deadlock
                                                        at 2 to 8
    ==================================================  ======================================================
