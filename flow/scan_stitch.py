@@ -317,8 +317,7 @@ def trace_chain(block, index, limit):
     while net is not None and count <= limit:
         if drives_port(net, f"scan_out[{index}]"):
             return count
-        scan_inputs = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"
-                       and SCAN_FLOP.match(iterm.getInst().getMaster().getName())]
+        scan_inputs = scan_inputs_of(net)
         if len(scan_inputs) != 1:
             return None
         net = scan_inputs[0].getInst().findITerm("QN").getNet()
@@ -326,7 +325,29 @@ def trace_chain(block, index, limit):
     return None
 
 
-def drives_port(net, port, depth=4):
+def scan_inputs_of(net, depth=16):
+    """SI pins that the net reaches directly or through buffers, which
+    repair adds after stitching (hold buffers, port buffers)."""
+    found = []
+    frontier = [net]
+    seen = {net.getId()}
+    for _ in range(depth + 1):
+        following = []
+        for current in frontier:
+            for iterm in current.getITerms():
+                master = iterm.getInst().getMaster().getName()
+                if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(master):
+                    found.append(iterm)
+                elif iterm.isInputSignal() and BUFFER_CELL.match(master):
+                    output = signal_iterms(iterm.getInst(), "OUTPUT")[0].getNet()
+                    if output is not None and output.getId() not in seen:
+                        seen.add(output.getId())
+                        following.append(output)
+        frontier = following
+    return found
+
+
+def drives_port(net, port, depth=16):
     if any(bterm.getName() == port for bterm in net.getBTerms()):
         return True
     if depth == 0:

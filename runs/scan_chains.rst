@@ -131,12 +131,33 @@ Each check was run once on a broken copy, with the results below.
 passes only when each fails for its own reason. It passed on the first
 database.
 
-6. Not checked
+6. Run 06b
+==========
+
+In the flow, chains are stitched on the clock tree's database, with the
+flops of each leaf clock net kept together (run 05 explains why). On run
+06b the script found 30,721 ``core_clk`` and 65 ``apb_pclk`` scan flops. The
+16 core chains hold 1,920 or 1,921 flops and the ``apb_pclk`` chain 65, with
+172 mm of estimated chain wire in all. The shift test passed on the stitched
+netlist (4 loads, 9,661 shift cycles, no error), and the reset test passed
+on the synthesized netlist of the frozen RTL. The reset test had failed on
+the netlist of run 04, where ``pix_last`` came from a flop with no reset;
+``pix_last`` is now reset and held low while ``pix_valid`` is low.
+
+.. code-block:: text
+
+   scan_shift_sim: 30786 flops, longest chain 1921, 9661 shift cycles, 4 loads
+   scan_shift_sim: PASS
+   four_state_sim: PASS
+
+7. Not checked
 ==============
 
-The flow's own stages do not take the stitched database yet, so repair, the
-clock tree and routing have not seen the chains, and no shift-mode timing
-has been run. The shift test under Verilator is two-state and cannot see an
-unknown, and with four loads a swap of two flops whose positions differ by a
-multiple of 16 goes unseen. The reset test covers idle inputs and two reads
-only.
+The chain trace (``make scan-check``) now follows the buffers that repair
+puts on scan paths, and all 17 chains of run 06b traced whole on the
+repaired database, through its hold buffers. The shift test has not run on
+a final netlist, since no run has finished detailed routing, and no
+shift-mode timing has been run after the tree. The shift test under Verilator is two-state and cannot see an
+unknown, and with four loads a swap of two flops whose positions differ by
+a multiple of 16 goes unseen. The reset test covers idle inputs and two
+reads only.
