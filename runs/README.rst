@@ -59,12 +59,14 @@ two).
    ``signoff run --only lock,design,bench,coverage``   PASS; five bench runs in 148 s, workload 3.874 cycles
                                                        per pixel; lines 99.85%, branches 99.74% (commit
                                                        ``15ffda5``)
-   ``signoff run --only mutants``                      PASS, 2 of 2 items, 6 survivors (commit ``92702c5``);
-                                                       survivors 7, 92 and 96 caught by the tests of commit
-                                                       ``15ffda5``, each rerun alone
-   ``signoff run --early`` on CI's database            PASS, 5 checks (commit ``55eb9b8``)
-   ``make ci``                                         PASS, 41 floorplan items and both modes' constraint
-                                                       checks (commit ``55eb9b8``)
+   ``signoff run --only mutants``                      PASS, 2 of 2 items, 3 survivors (3, 101 and 102, each
+                                                       argued unobservable in tb/README.rst; commit
+                                                       ``15ffda5``)
+   ``make ci``                                         PASS, 59 items: floorplan, scan flops and both modes'
+                                                       constraint checks (commit ``18559e5``)
+   scan shift test, run 06b stitched netlist           PASS, 17 chains, 4 loads, no error
+   four-state reset test, frozen RTL netlist           PASS, no control output unknown in 760 cycles
+   ``signoff run --early`` on CI's database            PASS, 5 checks (commit ``18559e5``)
    ``python3 model/yatton_model.py``                   tolerance PASS: RGB 1.31e-3 max, 1.33e-4 RMS
    ``python3 model/cycle_model.py``                    3.706 cycles per pixel at ``LANES`` = 4, no deadlock
                                                        at 2 to 8

@@ -38,7 +38,7 @@ crosses a macro is an estimate as well.
 | Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 532 to 698 ps, skew 166 ps | run 05, flow/checks/check_clock_tree.py |
 | Testbench | every run passes, under 40 s together | 5 of 5 pass; 148 s together | `signoff run --only bench`, commit 15ffda5 |
 | Coverage | 90% of lines and branches | 99.85% lines, 99.74% branches | `signoff run --only coverage`, commit 15ffda5 |
-| Mutants | bars of the sign-off command | PASS, 6 survivors, 3 of them since caught | `signoff run --only mutants`, commit 92702c5 |
+| Mutants | bars of the sign-off command | PASS, 3 survivors, each argued unobservable in tb/README.rst | `signoff run --only mutants`, commit 15ffda5 |
 | Sign-off | SIGNOFF PASS | not reached | runs/README.rst |
 
 ## Using the repository
