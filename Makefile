@@ -367,11 +367,14 @@ test-early: $(CI_DB)
 
 own-checks: checks final_check clock_check scan-shift four-state scan-selftest selftest
 
-# Both parts always run; either one failing fails the target.
+# Both parts always run; either one failing fails the target. The command
+# reads this build folder's views; SIGNOFF_RECORD=--record also writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "signoff: a project check failed"; }; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D flow=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff || status=1; \
 	exit $$status
 
 # shell settings for running a stage script by hand: eval "$$(make -s env)"

@@ -32,11 +32,20 @@ export REPAIR_MAX_PASSES ?= 8
 export SETUP_REPAIR ?= 1
 
 # routing
-export GRT_ADJUST_M2     ?= 0.30
-export GRT_ADJUST        ?= 0.20
-# Detailed routing stops after 16 search-and-repair passes, which bounds its
-# time at this size; what is left shows in the routing check.
+# With 0.3 on M2 and 0.2 above, M2 and M3 carried 45% of their global
+# capacity and the detailed router's first pass took over two hours with
+# 36,000 violations at 60%. Derating M2 and M3 harder moves the global
+# routes up to M4 to M6, which had 75% or more to spare.
+export GRT_ADJUST_M2     ?= 0.65
+export GRT_ADJUST_M3     ?= 0.50
+export GRT_ADJUST        ?= 0.15
+# Detailed routing stops after this many search-and-repair passes, which
+# bounds its time at this size; what is left shows in the routing check.
 export DRT_END_ITERATION ?= 16
+# ECO routing repairs the touched nets in a few passes only. ECO_REPAIR = 0
+# passes the final database through unchanged.
+export ECO_REPAIR ?= 1
+export ECO_DRT_END_ITERATION ?= 3
 
 # fill and stream
 export FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -65,11 +74,11 @@ endef
 
 $(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES)))
 $(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(SCAN_DB),$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES) $(SETUP_REPAIR)))
-$(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC),$(GRT_ADJUST_M2) $(GRT_ADJUST) $(MAX_ROUTING_LAYER)))
+$(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC),$(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST) $(MAX_ROUTING_LAYER)))
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION) $(MAX_ROUTING_LAYER)))
 $(eval $(call backend_stage,8_filled,flow/fill.tcl,$(BACK)/7_2_detail_route.odb,,$(FILL_CELLS)))
 $(eval $(call backend_stage,9_final,flow/final.tcl,$(BACK)/8_filled.odb,$(SDC_FUNC) $(RCX_RULES),))
-$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(BACK)/9_final.spef,$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_PASSES)))
+$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(BACK)/9_final.spef,$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_PASSES) $(REPAIR_TNS_PCT) $(ECO_REPAIR) $(ECO_DRT_END_ITERATION)))
 
 cts:          $(BACK)/6_1_cts.odb
 cts_repaired: $(BACK)/6_2_cts_repaired.odb

@@ -44,7 +44,7 @@ foreach corner {slow fast} {
 # Edit
 # =============================================================================
 
-if {$violations} {
+if {$violations && $::env(ECO_REPAIR)} {
     array set master_of {}
     array set place_of {}
     foreach inst [$block getInsts] {
@@ -54,7 +54,8 @@ if {$violations} {
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -max_passes $::env(REPAIR_MAX_PASSES)
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+        -max_passes $::env(REPAIR_MAX_PASSES)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
     # Only new and resized cells may move.
@@ -87,7 +88,7 @@ if {$violations} {
     global_route -end_incremental
 
     lift_top_layer_rules
-    detailed_route -output_drc [file join $reports eco_drc.rpt] -verbose 1
+    detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter $::env(ECO_DRT_END_ITERATION) -verbose 1
     restore_top_layer_rules
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -99,7 +100,11 @@ if {$violations} {
     extract_routed_parasitics [file join $reports eco.spef]
     lappend summary [slack_summary "after"]
 } else {
-    puts "eco: no setup or hold violation at either corner, nothing edited"
+    if {$violations} {
+        puts "eco: ECO_REPAIR is 0, $violations corner and side pairs fail, nothing edited"
+    } else {
+        puts "eco: no setup or hold violation at either corner, nothing edited"
+    }
     save_stage
     write_views
 }

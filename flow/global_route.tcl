@@ -18,7 +18,8 @@ file mkdir $reports
 
 routing_layers
 set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
-set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST)
 
 # The router writes its congestion report only while overflow remains. In
 # that case the routes are kept aside for reading the map, and the stage
