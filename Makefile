@@ -25,7 +25,7 @@ REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMP = @$(PYTHON) flow/stamp.py
 
-.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture selftest env clean-flow FORCE
+.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed selftest env clean-flow FORCE
 all: report checks
 
 # =============================================================================
@@ -250,6 +250,11 @@ picture: runs/layout_placed.png
 runs/layout_placed.png: $(BUILD)/5_3_placed.odb flow/save_image.py
 	$(OPENROAD) -no_init -no_splash -exit -python flow/save_image.py $< $@ 0.5
 
+picture-routed: runs/layout_routed.png
+
+runs/layout_routed.png: $(BUILD)/eco.gds flow/gds_image.py
+	KIT=$(KIT) $(KLAYOUT) -zz -r flow/gds_image.py -rd gds_file=$< -rd png_file=$@ -rd width=1000
+
 # =============================================================================
 # Scan chains, clock tree, routing and GDS
 # =============================================================================
@@ -367,14 +372,17 @@ test-early: $(CI_DB)
 
 own-checks: checks final_check clock_check scan-shift four-state scan-selftest selftest
 
-# Both parts always run; either one failing fails the target. The command
-# reads this build folder's views; SIGNOFF_RECORD=--record also writes the
-# run's figures to runs/signoff.csv.
+# Both parts run side by side, the project's checks into their own log;
+# either one failing fails the target. The command reads this build folder's
+# views; SIGNOFF_RECORD=--record also writes its figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 signoff: gds
+	@mkdir -p $(REPORTS)
+	$(MAKE) --no-print-directory -k own-checks > $(REPORTS)/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks || { status=1; echo "signoff: a project check failed"; }; \
 	$(SIGNOFF) run $(CONFIG) -D flow=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff || status=1; \
+	wait $$checks || { status=1; echo "signoff: a project check failed, see $(REPORTS)/own_checks.log"; }; \
+	tail -n 5 $(REPORTS)/own_checks.log; \
 	exit $$status
 
 # shell settings for running a stage script by hand: eval "$$(make -s env)"

@@ -5,13 +5,19 @@
 include = "signoff/yatton_idct.limits.toml"
 design  = "design.json"
 
-# The flow's build folder; another one is chosen with -D flow=FOLDER.
+# 225,000 cells and 19 macros, flat: every tool gets three times its time-out.
+patience = 3
+
+# The flow's build folder; another one is chosen with -D flow=FOLDER. The
+# database is the ECO stage's; -D stage=9_final reads the final stage's,
+# which is the same when the ECO round is switched off.
 [vars]
-flow = "build/flow"
+flow  = "build/flow"
+stage = "eco"
 
 [files]
 synth = "$flow/synth/yatton_idct.v"
-odb   = "$flow/eco.odb"
+odb   = "$flow/$stage.odb"
 gds   = "$flow/eco.gds"
 
 # The technology is the kit's less M8, M9 and their cuts, derived at build
