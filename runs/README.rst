@@ -31,6 +31,8 @@ Cell area excludes the 19 macros (40,563 um2).
         hold repair only
    06a  frozen RTL, outline of 04     placement       -146.2   -14.4         +30.5     --        --     217,687     29,045
    06b  frozen RTL, frozen outline    global route    -129.5   -38.4         -41.6     0         --     224,784     31,641
+   06c  06b, M2 and M3 derated        global route    -202.1   -45.9         -30.1     0         --     224,784     31,641
+        harder in global routing
    ===  ============================  ==============  =======  ============  ========  ========  =====  ==========  ===========
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
@@ -43,10 +45,13 @@ the outline fixed at freeze, and 06b went on through the tree, scan, setup
 and hold repair and global routing with the flow of commits ``92702c5`` to
 ``15ffda5``.
 After repair and before routing, 06b read -81.2 ps (TNS -14.3 ns) of setup
-and -33.7 ps of hold. Its detailed routing was running when this table was
-written, so it has no DRC count yet. The records of the runs are in this
-folder (05_first_full_pass.rst and 06_registered_engine.rst for the last
-two).
+and -33.7 ps of hold. Run 06c took 06b's repaired database through global
+routing again with M2 and M3 derated by 0.65 and 0.5 (commit ``0ccdd0c``).
+Detailed routing of 06b's and of 06c's global routes both sat in the
+router's first pass for hours, on the weight store macros' pin channels,
+and neither has finished, so there is no DRC count yet. The records of the
+runs are in this folder (05_first_full_pass.rst, 06_registered_engine.rst
+and 06c_routing.rst for the last three).
 
 2. Other runs
 =============
@@ -70,4 +75,19 @@ two).
    ``python3 model/yatton_model.py``                   tolerance PASS: RGB 1.31e-3 max, 1.33e-4 RMS
    ``python3 model/cycle_model.py``                    3.706 cycles per pixel at ``LANES`` = 4, no deadlock
                                                        at 2 to 8
+   ``signoff run --only lock,design,bench,coverage,``  lock, design, bench (9 of 9, 177 s on a loaded
+   ``mutants,size``                                    machine), coverage and mutants (3 survivors, 2,563 s at
+                                                       ``-j 3``) PASS; size open at 187,790 cells against
+                                                       150,000 (commit ``0ccdd0c``)
+   ``signoff run --only gatesim``                      synthesized netlist: 20 of 20 runs pass (five runs,
+                                                       three random starts and all ones), 2,276 s at
+                                                       ``-j 2``; final netlist not there, so the check is
+                                                       open (commit ``9142d3c``)
+   project clock check, run 06b after repair           16 passed, 14 failed: core_clk insertion 506.1 to
+                                                       651.7 ps (limit 350), skew 145.6 ps (limit 60), gated
+                                                       branch means 520.1 to 648.3 ps, 8 of 19 macros 20 to
+                                                       60 ps ahead; apb_pclk passes (skew 4.4 ps)
+   project floorplan check, run 06b placed             PASS, 42 items
+   project check tests (``make selftest``,             every check failed on its damaged input; four-state
+   ``scan-selftest``), four-state reset test           reset test PASS, 760 cycles (commit ``0ccdd0c``)
    ==================================================  ======================================================

@@ -12,10 +12,10 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 ![Layout](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check, and is frozen. The frozen RTL has been taken
-through placement, clock tree, scan stitching, timing repair and global
-routing; detailed routing, the GDS and the complete sign-off run are still
-open (see Status and signoff/pending).
+bars and the mutant check. The frozen RTL has been taken through placement,
+clock tree, scan stitching, timing repair and global routing; detailed
+routing does not yet finish in the time of a run, so the GDS and the
+complete sign-off run are still open (see Status and signoff/pending).
 
 ## Targets and results
 
@@ -27,18 +27,19 @@ crosses a macro is an estimate as well.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -129.5 ps, TNS -38.4 ns at global routing (estimate) | run 06b, RTL 92702c5 |
-| Hold at FF | slack >= 0 | WNS -41.6 ps, TNS -2.0 ns at global routing (estimate) | run 06b |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -129.5 ps, TNS -38.4 ns at global routing; -202.1 ps, -45.9 ns with run 06c's derating (estimates) | runs 06b and 06c, RTL 92702c5 |
+| Hold at FF | slack >= 0 | WNS -41.6 ps, TNS -2.0 ns at global routing; -30.1 ps, -1.2 ns in run 06c (estimates) | runs 06b and 06c |
 | Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
-| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 206,423 after synthesis, 224,784 after repair | run 06b |
+| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 206,423 after synthesis (187,790 by the sign-off count, buffers and ties aside), 224,784 after repair | run 06b; `signoff run --only size`, commit 0ccdd0c |
 | SLVT share | <= 25% of cells | 1.8% after repair | run 06b |
 | Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; M7 carries 0.9% of the global routes | flow/derive_platform.py, flow/checks, run 06b |
-| Global routing | no overflow | 0 | run 06b |
-| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 532 to 698 ps, skew 166 ps | run 05, flow/checks/check_clock_tree.py |
-| Testbench | every run passes, under 40 s together | 5 of 5 pass; 148 s together | `signoff run --only bench`, commit 15ffda5 |
-| Coverage | 90% of lines and branches | 99.85% lines, 99.74% branches | `signoff run --only coverage`, commit 15ffda5 |
-| Mutants | bars of the sign-off command | PASS, 3 survivors, each argued unobservable in tb/README.rst | `signoff run --only mutants`, commit 15ffda5 |
+| Global routing | no overflow | 0, with M2 and M3 derated by 0.65 and 0.5 | run 06c, commit 0ccdd0c |
+| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 506.1 to 651.7 ps, skew 145.6 ps at the registers; 8 of 19 macros lead their registers by 20 to 60 ps | run 06b after repair, flow/checks/check_clock_tree.py |
+| Testbench | every run passes, under 40 s together | 5 of 5 pass; 148 s together (177 s on a loaded machine) | `signoff run --only bench`, commits 15ffda5 and 0ccdd0c |
+| Coverage | 90% of lines and branches | 99.85% lines, 99.74% branches | `signoff run --only coverage`, commit 0ccdd0c |
+| Mutants | bars of the sign-off command | PASS, 3 survivors, each argued unobservable in tb/README.rst | `signoff run --only mutants`, commit 0ccdd0c |
+| Gate-level simulation | every bench run on both netlists, four starts each | synthesized netlist: 20 of 20 runs pass; final netlist: not yet run | `signoff run --only gatesim`, commit 9142d3c |
 | Sign-off | SIGNOFF PASS | not reached | runs/README.rst |
 
 ## Using the repository
@@ -86,11 +87,15 @@ synthesized area (doc/specification.rst, section 10.1): core 377.028 x
 313.2 um, die 381.348 x 317.52 um.
 
 Run 06b (the frozen RTL on the frozen outline) misses setup by 129.5 ps at
-global routing, on the pre-add word selects of the lanes, and the core_clk
-tree has 166 ps of skew at its registers. Detailed routing of run 06b was
-still running when this page was written, so no routed database, GDS or
-whole sign-off run exists yet. The runs and their records are in
-runs/README.rst.
+global routing, on the pre-add word selects of the lanes, and its core_clk
+tree has 145.6 ps of skew at its registers. Run 06c takes run 06b's
+repaired database through global routing again, with M2 and M3 derated
+harder, and through detailed routing. Detailed routing is the open step:
+its first pass over 224,784 cells runs for hours, because single workers on
+the pin edges of the weight store macros, where two macros face each other
+across a 10 to 12 um channel, hold the other threads idle for 20 to 40
+minutes each (runs/06c_routing.rst). Run 06c's first pass was at 60% of its workers with 29,564 violations, over an hour after reaching 60%, when this page was written, so no routed database, GDS or whole sign-off run exists yet. The runs and their
+records are in runs/README.rst.
 
 The detailed router needs one workaround. With M8 and M9 removed, the Pad
 layer sits right above M7 with no cut layer between, and the router's track
