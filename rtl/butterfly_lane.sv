@@ -15,8 +15,9 @@ module butterfly_lane
   input  logic [3:0][3:0]                    load_word,
   input  logic [3:0][SAMPLE_BITS-1:0]        load_sample,
 
-  input  logic [5:0]                         preadd_target,
-  input  logic [5:0]                         preadd_source,
+  input  logic                               preadd_advance,
+  input  logic [5:0]                         preadd_next_target,
+  input  logic [5:0]                         preadd_next_source,
   input  logic                               preadd_write,
   input  logic [5:0]                         preadd_write_target,
 
@@ -60,13 +61,43 @@ module butterfly_lane
   // Pre-add
   // ---------------------------------------------------------------------------
 
+  // The lane holds the pre-add indices decoded, one select flop for each
+  // load buffer entry, loaded from the next indices as the controller's
+  // index registers advance. Each read is then an AND-OR from flops, and
+  // no index flop fans out to the read multiplexers of all four lanes.
+  logic                   select_clk;
+  logic [63:0]            target_select;
+  logic [63:0]            source_select;
+  logic [SAMPLE_BITS-1:0] target_read;
+  logic [SAMPLE_BITS-1:0] source_read;
   logic [SAMPLE_BITS-1:0] preadd_a;
   logic [SAMPLE_BITS-1:0] preadd_b;
   logic [SAMPLE_BITS-1:0] preadd_sum;
 
+  clock_gate u_select_gate (
+    .clk_in      (clk),
+    .enable      (preadd_advance | reset),
+    .test_enable (scan_en),
+    .clk_out     (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    target_select <= 64'd1 << preadd_next_target;
+    source_select <= 64'd1 << preadd_next_source;
+  end
+
+  always_comb begin
+    target_read = '0;
+    source_read = '0;
+    for (int i = 0; i < 64; i++) begin
+      target_read = target_read | ({SAMPLE_BITS{target_select[i]}} & load_buffer[index_parity(6'(i))][i / 2]);
+      source_read = source_read | ({SAMPLE_BITS{source_select[i]}} & load_buffer[index_parity(6'(i))][i / 2]);
+    end
+  end
+
   always_ff @(posedge lane_clk) begin
-    preadd_a <= load_buffer[index_parity(preadd_target)][preadd_target[5:1]];
-    preadd_b <= load_buffer[index_parity(preadd_source)][preadd_source[5:1]];
+    preadd_a <= target_read;
+    preadd_b <= source_read;
   end
 
   assign preadd_sum = saturate_sample({preadd_a[SAMPLE_BITS-1], preadd_a} + {preadd_b[SAMPLE_BITS-1], preadd_b});
