@@ -255,12 +255,38 @@ module butterfly_unit
     end
   end
 
+  // A sample comes from one of four words: the row word at its position in
+  // the low or the high bank of the lane's parity, or the column word at
+  // its lane in the low or the high bank of the position's parity. The
+  // choice is held one-hot in flops for each half of the lanes (rows) and
+  // of the positions (columns), formed from the scheduler's group as it is
+  // taken, so that the load group's flops do not reach the lanes' load
+  // multiplexers. The load group is taken with the same enable.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [3:0] load_route(input group_t g, input int half);
+    logic high;
+    high = g.wide ? 1'(half) : g.slot;
+    return {g.column && high, g.column && !high, !g.column && high, !g.column && !high};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [3:0] sample_route [2];
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (take_group) begin
+        sample_route[half] <= load_route(group, half);
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int position = 0; position < 4; position++) begin
-        lane_load_sample[lane][position] = load_group.column
-                                           ? lane_load_data[load_bank(load_group, lane, position)][24*lane +: 24]
-                                           : lane_load_data[load_bank(load_group, lane, position)][24*position +: 24];
+        lane_load_sample[lane][position] = ({SAMPLE_BITS{sample_route[lane / 2][0]}} & lane_load_data[lane % 2][24*position +: 24])
+                                           | ({SAMPLE_BITS{sample_route[lane / 2][1]}} & lane_load_data[2 + lane % 2][24*position +: 24])
+                                           | ({SAMPLE_BITS{sample_route[position / 2][2]}} & lane_load_data[position % 2][24*lane +: 24])
+                                           | ({SAMPLE_BITS{sample_route[position / 2][3]}} & lane_load_data[2 + position % 2][24*lane +: 24]);
       end
     end
   end
