@@ -228,8 +228,11 @@ module butterfly_lane
       .clk_out     (entry_clk)
     );
 
+    // A copy never meets a write-back (the controller checks this), so the
+    // entry's own write hit picks the data, and the copy, formed late from
+    // the load counts, drives only the clock gates.
     always_ff @(posedge entry_clk) begin
-      value <= copy ? load_buffer[PARITY][i / 2] : write_data[PARITY];
+      value <= write_hit ? write_data[PARITY] : load_buffer[PARITY][i / 2];
     end
 
     assign work_store[PARITY][i / 2] = value;
