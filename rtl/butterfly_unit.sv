@@ -335,7 +335,14 @@ module butterfly_unit
     end
   end
 
-  assign index_mask = 6'((7'd1 << load_group.length_log2) - 7'd1);
+  // The index mask is formed from the scheduler's group as it is taken,
+  // with the load group's enable, so that the pre-add issue check, which
+  // enables the lanes' select gates, starts from flops.
+  always_ff @(posedge clk) begin
+    if (take_group) begin
+      index_mask <= 6'((7'd1 << group.length_log2) - 7'd1);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Pre-add sequence
