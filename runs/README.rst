@@ -31,7 +31,16 @@ Cell area excludes the 19 macros (40,563 um2).
         hold repair only
    06a  frozen RTL, outline of 04     placement       -146.2   -14.4         +30.5     --        --     217,687     29,045
    06b  frozen RTL, frozen outline    global route    -129.5   -38.4         -41.6     0         --     224,784     31,641
+   07a  pre-add and load selects      placement       -257.0   -14.6         +30.5     --        --     210,669     28,726
+        registered, frozen outline
+   07b  07a with copy by write hit,   placement       -160.0   -7.1          +30.6     --        --     211,314     29,211
+        index mask in a flop
    ===  ============================  ==============  =======  ============  ========  ========  =====  ==========  ===========
+
+Runs 07a and 07b are placement trials of RTL changes after the freeze
+(commits ``83d6d0d`` to ``087d436``, see 07_preadd_select.rst); the
+pre-add and load paths left the critical list, and the worst paths moved
+to units that the changes do not touch.
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
 run 04's placed database through the clock tree, scan stitching, hold repair
