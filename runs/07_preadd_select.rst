@@ -18,20 +18,20 @@ section 3. Latency and pipeline are unchanged.
    ===========  =================================================================
    Commit       Change
    ===========  =================================================================
-   ``83d6d0d``  Each lane holds the pre-add indices decoded, 64 select flops for
+   ``cc26397``  Each lane holds the pre-add indices decoded, 64 select flops for
                 the target and 64 for the source, behind a clock gate that the
                 advance enables, loaded from the next indices. The reads into
                 ``preadd_a`` and ``preadd_b`` are an AND-OR of the entries with
                 these selects. Before, one index flop drove the parity XOR of
                 six bits and the 64-word read multiplexers of all four lanes.
-   ``abd14f0``  A lane's load sample is an AND-OR of the four words it can come
+   ``2a6d088``  A lane's load sample is an AND-OR of the four words it can come
                 from, under eight one-hot select flops (row or column word, low
                 or high bank, for each half of the lanes or positions), loaded
                 from the scheduler's group with the load group's enable.
-   ``9568778``  A working store entry takes its data by its own write hit rather
+   ``5d250ef``  A working store entry takes its data by its own write hit rather
                 than by the copy. A copy never meets a write-back (the unit
                 asserts this), so the copy drives only the entries' clock gates.
-   ``087d436``  The pre-add index mask is a flop loaded from the group as it is
+   ``d6cf4bd``  The pre-add index mask is a flop loaded from the group as it is
                 taken, so that the issue check, which now also enables the
                 lanes' select gates, starts from flops.
    ===========  =================================================================
@@ -43,7 +43,7 @@ gate in each lane, and the eight route flops in the unit.
 2. Function
 ===========
 
-.. table:: Function runs on commit ``087d436``
+.. table:: Function runs on commit ``d6cf4bd``
 
    ==================================================  ======================================================
    Run                                                 Result
@@ -64,7 +64,7 @@ run. The unit bench does not build on main either: it leaves the unit's
 Two trials went through synthesis, floorplan, scan swap, timing-driven
 global placement, design repair and detailed placement on the frozen
 outline, with the flow settings and constraints of run 06b: 07a on commits
-``83d6d0d`` and ``abd14f0``, 07b on ``087d436``. Neither went through the
+``cc26397`` and ``2a6d088``, 07b on ``d6cf4bd``. Neither went through the
 clock tree, repair after the tree or routing.
 
 .. table:: Synthesis and placed timing (slow corner, ideal clocks, estimated wires)

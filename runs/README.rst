@@ -38,7 +38,7 @@ Cell area excludes the 19 macros (40,563 um2).
    ===  ============================  ==============  =======  ============  ========  ========  =====  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
-(commits ``83d6d0d`` to ``087d436``, see 07_preadd_select.rst); the
+(commits ``cc26397`` to ``d6cf4bd``, see 07_preadd_select.rst); the
 pre-add and load paths left the critical list, and the worst paths moved
 to units that the changes do not touch.
 
