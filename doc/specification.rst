@@ -866,7 +866,9 @@ The core area is the macro area plus the synthesized cell area, divided by
 12 x 16.72 um x 84.0 um). The outline is fixed at RTL freeze from the
 synthesized area then measured.
 
-The RTL is frozen as of commit 92702c5.
+The RTL is frozen as of commit 92702c5. The one change since, the
+registered pre-add and load selects of the butterfly lanes, follows from
+the placed timing report of the frozen RTL and leaves the outline as it is.
 Synthesis of the frozen RTL gives 206,423 cells with 25,773 um2 of cell
 area, so the core is (40,563 + 25,773) / 0.56 = 118,457 um2. At an aspect of
 1.2, with the width snapped to whole sites (0.054 um) and the height to

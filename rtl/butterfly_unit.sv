@@ -255,12 +255,38 @@ module butterfly_unit
     end
   end
 
+  // A sample comes from one of four words: the row word at its position in
+  // the low or the high bank of the lane's parity, or the column word at
+  // its lane in the low or the high bank of the position's parity. The
+  // choice is held one-hot in flops for each half of the lanes (rows) and
+  // of the positions (columns), formed from the scheduler's group as it is
+  // taken, so that the load group's flops do not reach the lanes' load
+  // multiplexers. The load group is taken with the same enable.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [3:0] load_route(input group_t g, input int half);
+    logic high;
+    high = g.wide ? 1'(half) : g.slot;
+    return {g.column && high, g.column && !high, !g.column && high, !g.column && !high};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [3:0] sample_route [2];
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (take_group) begin
+        sample_route[half] <= load_route(group, half);
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int position = 0; position < 4; position++) begin
-        lane_load_sample[lane][position] = load_group.column
-                                           ? lane_load_data[load_bank(load_group, lane, position)][24*lane +: 24]
-                                           : lane_load_data[load_bank(load_group, lane, position)][24*position +: 24];
+        lane_load_sample[lane][position] = ({SAMPLE_BITS{sample_route[lane / 2][0]}} & lane_load_data[lane % 2][24*position +: 24])
+                                           | ({SAMPLE_BITS{sample_route[lane / 2][1]}} & lane_load_data[2 + lane % 2][24*position +: 24])
+                                           | ({SAMPLE_BITS{sample_route[position / 2][2]}} & lane_load_data[position % 2][24*lane +: 24])
+                                           | ({SAMPLE_BITS{sample_route[position / 2][3]}} & lane_load_data[2 + position % 2][24*lane +: 24]);
       end
     end
   end
@@ -309,7 +335,14 @@ module butterfly_unit
     end
   end
 
-  assign index_mask = 6'((7'd1 << load_group.length_log2) - 7'd1);
+  // The index mask is formed from the scheduler's group as it is taken,
+  // with the load group's enable, so that the pre-add issue check, which
+  // enables the lanes' select gates, starts from flops.
+  always_ff @(posedge clk) begin
+    if (take_group) begin
+      index_mask <= 6'((7'd1 << group.length_log2) - 7'd1);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Pre-add sequence
@@ -753,8 +786,9 @@ module butterfly_unit
       .load_valid          (lane_load_valid[i]),
       .load_word           (lane_load_word[i]),
       .load_sample         (lane_load_sample[i]),
-      .preadd_target       (preadd_target),
-      .preadd_source       (preadd_source),
+      .preadd_advance      (preadd_advance),
+      .preadd_next_target  (preadd_next_target),
+      .preadd_next_source  (preadd_next_source),
       .preadd_write        (preadd_write),
       .preadd_write_target (preadd_write_target),
       .copy                (boundary),

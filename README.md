@@ -82,9 +82,14 @@ taken on the whole netlist at once. Timing across a hierarchy of separately
 hardened blocks, with their abstract views checked against flat timing, does
 not apply here: there is no block view to disagree with.
 
-The RTL is frozen as of commit 92702c5. The outline follows from its
+The RTL was frozen at commit 92702c5. The outline follows from its
 synthesized area (doc/specification.rst, section 10.1): core 377.028 x
-313.2 um, die 381.348 x 317.52 um.
+313.2 um, die 381.348 x 317.52 um. Runs 06b and 06c are of that RTL. Run
+06b's placed timing report led to one change after the freeze, the
+registered pre-add and load selects of commits cc26397 to d6cf4bd, which
+passes the bench, coverage and mutants and was placed in runs 07a and 07b
+(runs/07_preadd_select.rst): WNS -160.0 ps and TNS -7.1 ns against run 06b's
+-185.7 ps and -27.1 ns, and 198,869 cells after synthesis.
 
 Run 06b (the frozen RTL on the frozen outline) misses setup by 129.5 ps at
 global routing, on the pre-add word selects of the lanes, and its core_clk
