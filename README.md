@@ -57,6 +57,7 @@ at build time under `build/`.
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement |
 | `make gds` | clock tree, scan stitch, repair, routing, fill, final views, ECO and GDS |
 | `make signoff` | everything to GDS, the project's own checks, then `signoff run` |
+| `make picture-routed` | runs/layout_routed.png, M2 to M7 of the GDS |
 
 CI runs `.ci/run`, which calls `make test`.
 
