@@ -39,7 +39,8 @@ of that in run 06b.
 
 The first pass of the detailed router was no faster with the new routes.
 It reached 40% of its workers in 55 minutes (42 in the first attempt) and
-then ran on two workers alone for over 40 minutes. Their route boxes, read
+then ran on two workers alone for over 40 minutes; from 60% to 70% it took
+another 67 minutes. Their route boxes, read
 from the running router with a debugger, are 3 x 3 um squares next to each
 other on the pin edge of a weight store macro: either the east edge of W2
 at x = 76.8 um, around y = 30 to 35 um, or the west edge of W1 at x = 32.3
@@ -64,6 +65,7 @@ floorplan fixes to try next; none was tried in this run.
    40%                           41 min 58   25,346      55 min 16   21,167
    50%                           --          --          98 min 35   21,167
    60%                           75 min 43   36,272      112 min 28  29,564
+   70%                           --          --          179 min 12  33,287
    ============================  ==========  ==========  ==========  ==========
 
 The first attempt ran on 12 threads and was stopped at 60%. The second ran
@@ -91,9 +93,8 @@ were rewritten by hand rather than the stages run again.
 3. Result
 =========
 
-The second attempt was still in its first pass, at 60% of the workers
-with 29,564 violations, over an hour after reaching 60%, when this record
-was written. No routed database, GDS or sign-off run of run 06c exists.
+The second attempt was still in its first pass, at 70% of the workers
+with 33,287 violations after 179 minutes, when this record was written. No routed database, GDS or sign-off run of run 06c exists.
 The stage's database, when it is written, lands in the build folder, from
 which filling, the final views, the ECO stage and the GDS can follow.
 

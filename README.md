@@ -56,7 +56,7 @@ at build time under `build/`.
 | `make model` | weight map, vectors, cycle model and model tests |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement |
 | `make gds` | clock tree, scan stitch, repair, routing, fill, final views, ECO and GDS |
-| `make signoff` | everything to GDS, the project's own checks, then `signoff run` |
+| `make signoff` | everything to GDS, then the project's own checks beside `signoff run` |
 | `make picture-routed` | runs/layout_routed.png, M2 to M7 of the GDS |
 
 CI runs `.ci/run`, which calls `make test`.
@@ -96,12 +96,14 @@ Run 06b (the frozen RTL on the frozen outline) misses setup by 129.5 ps at
 global routing, on the pre-add word selects of the lanes, and its core_clk
 tree has 145.6 ps of skew at its registers. Run 06c takes run 06b's
 repaired database through global routing again, with M2 and M3 derated
-harder, and through detailed routing. Detailed routing is the open step:
-its first pass over 224,784 cells runs for hours, because single workers on
+harder, and through detailed routing. Detailed routing is the open step.
+Its first pass over 224,784 cells runs for hours, because single workers on
 the pin edges of the weight store macros, where two macros face each other
-across a 10 to 12 um channel, hold the other threads idle for 20 to 40
-minutes each (runs/06c_routing.rst). Run 06c's first pass was at 60% of its workers with 29,564 violations, over an hour after reaching 60%, when this page was written, so no routed database, GDS or whole sign-off run exists yet. The runs and their
-records are in runs/README.rst.
+across a 10 to 12 um channel, hold the other threads idle for 20 to 60
+minutes at a time (runs/06c_routing.rst). Run 06c's first pass had reached
+70% of its workers, with 33,287 violations, after 179 minutes when this
+page was written, so no routed database, GDS or whole sign-off run exists
+yet. The runs and their records are in runs/README.rst.
 
 The detailed router needs one workaround. With M8 and M9 removed, the Pad
 layer sits right above M7 with no cut layer between, and the router's track
