@@ -99,4 +99,7 @@ and 06c_routing.rst for the last three).
    project floorplan check, run 06b placed             PASS, 42 items
    project check tests (``make selftest``,             every check failed on its damaged input; four-state
    ``scan-selftest``), four-state reset test           reset test PASS, 760 cycles (commit ``0ccdd0c``)
+   ``make test`` (the CI command) on a clean clone     every step passed in 22 minutes with an empty HOME:
+   of commit ``7b68be5``                               model tests, lock, design, bench (143 s), coverage,
+                                                       mutants, the CI flow and ``signoff run --early``
    ==================================================  ======================================================
