@@ -145,6 +145,30 @@ for {set pair 0} {$pair < 2} {incr pair} {
 }
 
 # =============================================================================
+# Hard blockages over the weight store pin channels
+# =============================================================================
+
+# Each weight pin channel is kept for routing: 188 pins (a pair) or 94 (W6)
+# reach it on M4 at a 1.776 um pitch along 166.6 um. With logic placed in
+# it, run 06c's detailed router sat for 20 to 60 minutes a worker on the
+# pin edges there. The channels take no cells below the mouth, whose soft
+# blockage lets repair and hold buffers in; the registers on the read data
+# and the address sit beyond the mouth, which the macros' 218 ps clock to
+# output and 50 ps setup leave room for.
+proc hard_blockage {x1 y1 x2 y2} {
+    set x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+    set y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+    odb::dbBlockage_create [ord::get_db_block] [um [expr {$x + $x1}]] [um [expr {$y + $y1}]] \
+        [um [expr {$x + $x2}]] [um [expr {$y + $y2}]]
+}
+set channel_top [expr {$weight_height - $mouth_in}]
+for {set pair 0} {$pair < 3} {incr pair} {
+    set x [expr {$pair * $pair_pitch + $weight_width}]
+    hard_blockage $x 0 [expr {$x + $pair_channel}] $channel_top
+}
+hard_blockage [expr {$weight6_x + $weight_width}] 0 $transpose_west $channel_top
+
+# =============================================================================
 # Pins by interface
 # =============================================================================
 
