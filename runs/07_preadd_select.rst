@@ -59,8 +59,11 @@ gate in each lane, and the eight route flops in the unit.
 (3, 101 and 102, argued in tb/README.rst). ``make ci`` (synthesis to global
 placement with its checks, 1,465 s) and ``make test-early`` passed on the
 same commit. Gate-level simulation was not run. The engine's own unit bench
-(tests/engine) does not build, on the frozen RTL either: it leaves the
-unit's ``slot_hold`` output unconnected by name.
+(tests/engine) did not build, on the frozen RTL either: it left the
+unit's ``slot_hold`` output unconnected by name. Commit ``17fee2d``'s
+successor declares it in both benches, and both then passed on the RTL of
+``d6cf4bd`` (48 of 48 unit cases; the engine bench at 4.708 cycles per
+pixel with no errors).
 
 3. Placement trials
 ===================

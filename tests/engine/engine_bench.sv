@@ -53,6 +53,7 @@ module engine_bench;
   logic             group_valid;
   group_t           group;
   logic             group_ready;
+  logic [1:0]       slot_hold;
   logic             row_group_done;
   logic             row_group_done_slot;
   logic             column_group_done;
