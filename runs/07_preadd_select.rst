@@ -60,8 +60,8 @@ gate in each lane, and the eight route flops in the unit.
 placement with its checks, 1,465 s) and ``make test-early`` passed on the
 same commit. Gate-level simulation was not run. The engine's own unit bench
 (tests/engine) did not build, on the frozen RTL either: it left the
-unit's ``slot_hold`` output unconnected by name. Commit ``17fee2d``'s
-successor declares it in both benches, and both then passed on the RTL of
+unit's ``slot_hold`` output unconnected by name. Commit ``bf11dd3``
+declares it in both benches, and both then passed on the RTL of
 ``d6cf4bd`` (48 of 48 unit cases; the engine bench at 4.708 cycles per
 pixel with no errors).
 
