@@ -911,7 +911,10 @@ The floorplan follows the data flow from west to east, as listed below.
 
 Macros keep orientations that leave their pins on a vertical edge, sit flush
 with the core edge where they meet it, and have a 2 um halo. Channel mouths
-get soft placement blockages.
+get soft placement blockages. The four weight store pin channels carry
+routing only: below their mouths (the top 10 um of each channel) they have
+no rows and a hard placement blockage, so the registers and buffers on the
+weight store pins are placed at the mouths.
 
 10.3 Power grid
 ---------------

@@ -145,28 +145,56 @@ for {set pair 0} {$pair < 2} {incr pair} {
 }
 
 # =============================================================================
-# Hard blockages over the weight store pin channels
+# Weight store pin channels
 # =============================================================================
 
 # Each weight pin channel is kept for routing: 188 pins (a pair) or 94 (W6)
 # reach it on M4 at a 1.776 um pitch along 166.6 um. With logic placed in
 # it, run 06c's detailed router sat for 20 to 60 minutes a worker on the
-# pin edges there. The channels take no cells below the mouth, whose soft
-# blockage lets repair and hold buffers in; the registers on the read data
-# and the address sit beyond the mouth, which the macros' 218 ps clock to
-# output and 50 ps setup leave room for.
-proc hard_blockage {x1 y1 x2 y2} {
-    set x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-    set y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
-    odb::dbBlockage_create [ord::get_db_block] [um [expr {$x + $x1}]] [um [expr {$y + $y1}]] \
-        [um [expr {$x + $x2}]] [um [expr {$y + $y2}]]
+# pin edges there. Below its mouth a channel has no rows, hence no cells,
+# rails or rail vias, and a hard blockage keeps the global placer out. The
+# mouth's soft blockage still lets repair and hold buffers in, and the
+# registers on the read data and the address sit beyond it, which the
+# macros' 218 ps clock to output and 50 ps setup leave room for.
+proc routing_channel {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+    set y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+    set left   [um [expr {$x + $x1}]]
+    set bottom [um [expr {$y + $y1}]]
+    set right  [um [expr {$x + $x2}]]
+    set top    [um [expr {$y + $y2}]]
+    odb::dbBlockage_create $block $left $bottom $right $top
+
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $top || [$box yMax] <= $bottom} continue
+        if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set origin_y [lindex [$row getOrigin] 1]
+        set orient [$row getOrient]
+        set row_left [$box xMin]
+        set row_right [$box xMax]
+        odb::dbRow_destroy $row
+        set sites [expr {($left - $row_left) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_left $origin_y $orient HORIZONTAL $sites $site_width
+        }
+        set east [expr {$row_left + (($right - $row_left + $site_width - 1) / $site_width) * $site_width}]
+        set sites [expr {($row_right - $east) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east $origin_y $orient HORIZONTAL $sites $site_width
+        }
+    }
 }
 set channel_top [expr {$weight_height - $mouth_in}]
 for {set pair 0} {$pair < 3} {incr pair} {
     set x [expr {$pair * $pair_pitch + $weight_width}]
-    hard_blockage $x 0 [expr {$x + $pair_channel}] $channel_top
+    routing_channel $x 0 [expr {$x + $pair_channel}] $channel_top
 }
-hard_blockage [expr {$weight6_x + $weight_width}] 0 $transpose_west $channel_top
+routing_channel [expr {$weight6_x + $weight_width}] 0 $transpose_west $channel_top
 
 # =============================================================================
 # Pins by interface
