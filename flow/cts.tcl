@@ -15,6 +15,81 @@ set report [file join [file dirname $::env(OUTPUT)] reports cts_taps.rpt]
 file mkdir [file dirname $report]
 
 # =============================================================================
+# Clock gate clones
+# =============================================================================
+
+# Gated branches of a few registers and of a few thousand got subtrees of
+# very different depth, which the builder matched only coarsely: run 09's
+# tree had 254 ps of skew and 14 delay buffers ahead of the ungated
+# registers. Each gate with more than CTS_GATE_FANOUT registers is cloned,
+# one copy for each cluster of them, found by halving the longer side at
+# the median, so every gated subtree is one or two levels deep. With 32,
+# 593 clones halved the skew on run 09's placement (131 ps).
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc clone_clock_gates {limit} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[is_clock_gate $inst]} { lappend gates $inst }
+    }
+    set clones 0
+    foreach gate $gates {
+        set net [[$gate findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $gate} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {[llength $sinks] <= $limit} continue
+
+        set index 0
+        foreach group [split_sinks $sinks $limit] {
+            if {$index == 0} {
+                set target $gate
+            } else {
+                set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+                set target_net [odb::dbNet_create $block "[$net getName]_clone$index"]
+                foreach pin {CLK ENA SE} {
+                    set input [[$gate findITerm $pin] getNet]
+                    if {$input ne "NULL"} { [$target findITerm $pin] connect $input }
+                }
+                [$target findITerm GCLK] connect $target_net
+                foreach sink $group {
+                    set iterm [lindex $sink 0]
+                    $iterm disconnect
+                    $iterm connect $target_net
+                }
+                incr clones
+            }
+            set xs [lmap sink $group { lindex $sink 1 }]
+            set ys [lmap sink $group { lindex $sink 2 }]
+            $target setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $target setPlacementStatus PLACED
+            incr index
+        }
+    }
+    return $clones
+}
+
+puts "cts: [clone_clock_gates $::env(CTS_GATE_FANOUT)] clock gate clones"
+global_connect
+detailed_placement
+
+# =============================================================================
 # Macro clock pins off the tree
 # =============================================================================
 
