@@ -61,6 +61,7 @@ set pair_channel    12.0
 set weight6_channel 8.0
 set crossbar        30.0
 set pixel_channel   20.0
+set transpose_gap   10.0
 set luma_channel    12.0
 set northwest_east  150.0
 
@@ -84,8 +85,10 @@ lappend placements W6 $weight6_x 0 MY
 # transpose store: half 0 (T0, T1) west of the crossbar, half 1 (T2, T3) east
 set transpose_west $south_centre
 set transpose_east [expr {$transpose_west + $bank_width + $crossbar}]
-lappend placements T0 $transpose_west 0 MY T1 $transpose_west $bank_height MY
-lappend placements T2 $transpose_east 0 R0 T3 $transpose_east $bank_height R0
+set transpose_upper [expr {$bank_height + $transpose_gap}]
+set transpose_top [expr {$transpose_upper + $bank_height}]
+lappend placements T0 $transpose_west 0 MY T1 $transpose_west $transpose_upper MY
+lappend placements T2 $transpose_east 0 R0 T3 $transpose_east $transpose_upper R0
 
 # pixel store flush with the east edge, halves (P0, P1) and (P2, P3)
 set pixel_east [expr {$core_right - $core_left - $bank_width}]
@@ -135,8 +138,8 @@ for {set pair 0} {$pair < 3} {incr pair} {
 }
 soft_blockage [expr {$weight6_x + $weight_width}] [expr {$weight_height - $mouth_in}] \
     $transpose_west [expr {$weight_height + $mouth_out}]
-soft_blockage [expr {$transpose_west + $bank_width}] [expr {$south_top - $mouth_in}] \
-    $transpose_east [expr {$south_top + $mouth_out}]
+soft_blockage [expr {$transpose_west + $bank_width}] [expr {$transpose_top - $mouth_in}] \
+    $transpose_east [expr {$transpose_top + $mouth_out}]
 soft_blockage [expr {$pixel_west + $bank_width}] [expr {$south_top - $mouth_in}] \
     $pixel_east [expr {$south_top + $mouth_out}]
 for {set pair 0} {$pair < 2} {incr pair} {
@@ -195,6 +198,14 @@ for {set pair 0} {$pair < 3} {incr pair} {
     routing_channel $x 0 [expr {$x + $pair_channel}] $channel_top
 }
 routing_channel [expr {$weight6_x + $weight_width}] 0 $transpose_west $channel_top
+
+# Over the transpose stacks only M6 runs east to west, and run 09's global
+# routes overflowed there by up to four tracks a gcell, on the lanes' and
+# the dequantizer's nets, then closed with detours that cost 1.4 ns of
+# setup. A routing channel between the banks of each stack opens M2 and M4.
+foreach x [list $transpose_west $transpose_east] {
+    routing_channel $x $bank_height [expr {$x + $bank_width}] $transpose_upper
+}
 
 # =============================================================================
 # Pins by interface
