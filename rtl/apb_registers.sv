@@ -70,6 +70,20 @@ module apb_registers
 
   localparam logic [31:0] ID_VALUE = 32'h5949_4354;
 
+  // one-hot register selects
+  localparam int SELECT_ID           = 0;
+  localparam int SELECT_CONTROL      = 1;
+  localparam int SELECT_STATUS       = 2;
+  localparam int SELECT_ERROR        = 3;
+  localparam int SELECT_ERROR_TAG    = 4;
+  localparam int SELECT_WEIGHT_ADDR  = 5;
+  localparam int SELECT_WEIGHT_DATA0 = 6;
+  localparam int SELECT_WEIGHT_DATA1 = 7;
+  localparam int SELECT_MATRIX       = 8;
+  localparam int SELECT_CBRT_BIAS    = 17;
+  localparam int SELECT_BIAS         = 20;
+  localparam int SELECTS             = 23;
+
   localparam int ERROR_ABORT    = 0;
   localparam int ERROR_STRATEGY = 1;
   localparam int ERROR_PARITY   = 2;
@@ -191,7 +205,7 @@ module apb_registers
   logic        request_dropped;
   logic [1:0]  settle_count;
   logic        access_write;
-  logic [13:0] access_index;
+  logic [SELECTS-1:0] access_select;
   logic [31:0] access_data;
   logic [3:0]  access_strobe;
   logic        first_sight;
@@ -205,12 +219,41 @@ module apb_registers
     .data_out (request_seen)
   );
 
+  function automatic logic [SELECTS-1:0] register_select(input logic [13:0] index);
+    logic [SELECTS-1:0] select;
+    select = '0;
+    case (index)
+      INDEX_ID:           select[SELECT_ID]           = 1'b1;
+      INDEX_CONTROL:      select[SELECT_CONTROL]      = 1'b1;
+      INDEX_STATUS:       select[SELECT_STATUS]       = 1'b1;
+      INDEX_ERROR:        select[SELECT_ERROR]        = 1'b1;
+      INDEX_ERROR_TAG:    select[SELECT_ERROR_TAG]    = 1'b1;
+      INDEX_WEIGHT_ADDR:  select[SELECT_WEIGHT_ADDR]  = 1'b1;
+      INDEX_WEIGHT_DATA0: select[SELECT_WEIGHT_DATA0] = 1'b1;
+      INDEX_WEIGHT_DATA1: select[SELECT_WEIGHT_DATA1] = 1'b1;
+      default: begin
+        for (int entry = 0; entry < 9; entry++) begin
+          select[SELECT_MATRIX + entry] = index == INDEX_MATRIX + 14'(entry);
+        end
+        for (int entry = 0; entry < 3; entry++) begin
+          select[SELECT_CBRT_BIAS + entry] = index == INDEX_CBRT_BIAS + 14'(entry);
+          select[SELECT_BIAS + entry]      = index == INDEX_BIAS + 14'(entry);
+        end
+      end
+    endcase
+    return select;
+  endfunction
+
   assign first_sight = (core_state == CORE_IDLE) & request_seen & ~core_acknowledge;
 
+  // The address is copied decoded into one select flop for each register,
+  // so that the read multiplexer of DECODE is one AND-OR level from flops.
+  // The held index is stable while the request is open, and the decode
+  // lies inside the crossing's bound of one core period.
   always_ff @(posedge clk) begin
     if (first_sight) begin
       access_write  <= hold_write;
-      access_index  <= hold_index;
+      access_select <= register_select(hold_index);
       access_data   <= hold_data;
       access_strobe <= hold_strobe;
     end
@@ -250,47 +293,24 @@ module apb_registers
   endfunction
 
   always_comb begin
-    map_hit        = 1'b1;
-    map_read_only  = 1'b0;
-    map_weight     = 1'b0;
-    map_staging    = 1'b0;
-    map_read_value = '0;
-    case (access_index)
-      INDEX_ID: begin
-        map_read_only  = 1'b1;
-        map_read_value = ID_VALUE;
-      end
-      INDEX_CONTROL:     map_read_value = {30'd0, control_parity_invert, commit_pending};
-      INDEX_STATUS: begin
-        map_read_only  = 1'b1;
-        map_read_value = {29'd0, frame_bypass, frame_copy, tile_idle};
-      end
-      INDEX_ERROR:       map_read_value = {27'd0, error_bits};
-      INDEX_ERROR_TAG: begin
-        map_read_only  = 1'b1;
-        map_read_value = {17'd0, error_last_tag};
-      end
-      INDEX_WEIGHT_ADDR: map_read_value = {18'd0, address_macro, address_word};
-      INDEX_WEIGHT_DATA0: begin
-        map_weight     = ~access_write;
-        map_read_value = {13'd0, weight_data0};
-      end
-      INDEX_WEIGHT_DATA1: map_weight = 1'b1;
-      default: begin
-        if (access_index >= INDEX_MATRIX && access_index < INDEX_MATRIX + 14'd9) begin
-          map_staging    = 1'b1;
-          map_read_value = {12'd0, staging.matrix[access_index - INDEX_MATRIX]};
-        end else if (access_index >= INDEX_CBRT_BIAS && access_index < INDEX_CBRT_BIAS + 14'd3) begin
-          map_staging    = 1'b1;
-          map_read_value = {16'd0, staging.cbrt_bias[access_index - INDEX_CBRT_BIAS]};
-        end else if (access_index >= INDEX_BIAS && access_index < INDEX_BIAS + 14'd3) begin
-          map_staging    = 1'b1;
-          map_read_value = {16'd0, staging.bias[access_index - INDEX_BIAS]};
-        end else begin
-          map_hit = 1'b0;
-        end
-      end
-    endcase
+    map_hit        = |access_select;
+    map_read_only  = access_select[SELECT_ID] | access_select[SELECT_STATUS] | access_select[SELECT_ERROR_TAG];
+    map_weight     = (access_select[SELECT_WEIGHT_DATA0] & ~access_write) | access_select[SELECT_WEIGHT_DATA1];
+    map_staging    = |access_select[SELECTS-1:SELECT_MATRIX];
+    map_read_value = ({32{access_select[SELECT_ID]}} & ID_VALUE)
+                   | ({32{access_select[SELECT_CONTROL]}} & {30'd0, control_parity_invert, commit_pending})
+                   | ({32{access_select[SELECT_STATUS]}} & {29'd0, frame_bypass, frame_copy, tile_idle})
+                   | ({32{access_select[SELECT_ERROR]}} & {27'd0, error_bits})
+                   | ({32{access_select[SELECT_ERROR_TAG]}} & {17'd0, error_last_tag})
+                   | ({32{access_select[SELECT_WEIGHT_ADDR]}} & {18'd0, address_macro, address_word})
+                   | ({32{access_select[SELECT_WEIGHT_DATA0]}} & {13'd0, weight_data0});
+    for (int entry = 0; entry < 9; entry++) begin
+      map_read_value = map_read_value | ({32{access_select[SELECT_MATRIX + entry]}} & {12'd0, staging.matrix[entry]});
+    end
+    for (int entry = 0; entry < 3; entry++) begin
+      map_read_value = map_read_value | ({32{access_select[SELECT_CBRT_BIAS + entry]}} & {16'd0, staging.cbrt_bias[entry]});
+      map_read_value = map_read_value | ({32{access_select[SELECT_BIAS + entry]}} & {16'd0, staging.bias[entry]});
+    end
     write_value = 20'(merge(map_read_value, byte_mask, access_data));
   end
 
@@ -329,7 +349,7 @@ module apb_registers
         if (weight_done && request_seen && !request_dropped) begin
           finish      = 1'b1;
           finish_data = access_write ? 32'd0
-                      : access_index == INDEX_WEIGHT_DATA0 ? {13'd0, weight_read_data[18:0]}
+                      : access_select[SELECT_WEIGHT_DATA0] ? {13'd0, weight_read_data[18:0]}
                                                            : {13'd0, weight_read_data[37:19]};
         end
       end
@@ -436,7 +456,7 @@ module apb_registers
     error_events[ERROR_BEAT]     = error_beat;
     error_events[ERROR_WEIGHT]   = weight_refused;
   end
-  assign error_clear  = (register_write && access_index == INDEX_ERROR) ? access_data[4:0] & byte_mask[4:0] : 5'd0;
+  assign error_clear  = (register_write && access_select[SELECT_ERROR]) ? access_data[4:0] & byte_mask[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -452,7 +472,7 @@ module apb_registers
       if (commit_take) begin
         commit_pending <= 1'b0;
       end
-      if (register_write && access_index == INDEX_CONTROL && access_strobe[0]) begin
+      if (register_write && access_select[SELECT_CONTROL] && access_strobe[0]) begin
         if (access_data[0]) begin
           commit_pending <= 1'b1;
         end
@@ -467,10 +487,10 @@ module apb_registers
         error_last_tag <= parity_tag;
       end
 
-      if (register_write && access_index == INDEX_WEIGHT_ADDR) begin
+      if (register_write && access_select[SELECT_WEIGHT_ADDR]) begin
         {address_macro, address_word} <= write_value[13:0];
       end
-      if (register_write && access_index == INDEX_WEIGHT_DATA0) begin
+      if (register_write && access_select[SELECT_WEIGHT_DATA0]) begin
         weight_data0 <= write_value[18:0];
       end
 
@@ -502,12 +522,18 @@ module apb_registers
     if (reset) begin
       staging <= DEFAULT_CONFIG;
     end else if (staging_write) begin
-      if (access_index < INDEX_CBRT_BIAS) begin
-        staging.matrix[access_index - INDEX_MATRIX] <= write_value[19:0];
-      end else if (access_index < INDEX_BIAS) begin
-        staging.cbrt_bias[access_index - INDEX_CBRT_BIAS] <= write_value[15:0];
-      end else begin
-        staging.bias[access_index - INDEX_BIAS] <= write_value[15:0];
+      for (int entry = 0; entry < 9; entry++) begin
+        if (access_select[SELECT_MATRIX + entry]) begin
+          staging.matrix[entry] <= write_value[19:0];
+        end
+      end
+      for (int entry = 0; entry < 3; entry++) begin
+        if (access_select[SELECT_CBRT_BIAS + entry]) begin
+          staging.cbrt_bias[entry] <= write_value[15:0];
+        end
+        if (access_select[SELECT_BIAS + entry]) begin
+          staging.bias[entry] <= write_value[15:0];
+        end
       end
     end
   end
