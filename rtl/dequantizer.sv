@@ -254,6 +254,7 @@ module dequantizer
   logic        chip_enable  [MACROS];
   logic        write_enable [MACROS];
   logic [38:0] read_word    [MACROS];
+  logic [6:0]  read_parity;
 
   assign weight_start  = weight_request & !weight_request_q;
   assign weight_active = weight_start | (|weight_pending);
@@ -328,20 +329,25 @@ module dequantizer
     assign chip_enable[i]  = chip_enable_q;
     assign write_enable[i] = write_enable_q;
     assign read_word[i]    = read_q;
+    assign read_parity[i]  = ^read_q;
   end
 
-  // select stages, carried until the read data is registered
-  logic [2:0] source_b [2];
-  logic [2:0] source_c [2];
-  logic [2:0] source_d [2];
-  logic       high_b   [2];
-  logic       high_c   [2];
-  logic       high_d   [2];
+  // Select stages, carried until the read data is registered. The last
+  // stage holds the macro select one-hot, so that the weight and parity
+  // selects after the read registers are AND-OR gates under flops.
+  logic [2:0]        source_b [2];
+  logic [2:0]        source_c [2];
+  logic [MACROS-1:0] source_d [2];
+  logic              high_b   [2];
+  logic              high_c   [2];
+  logic              high_d   [2];
 
   always_ff @(posedge datapath_clk) begin
     source_b <= source_a;
     source_c <= source_b;
-    source_d <= source_c;
+    for (int k = 0; k < 2; k++) begin
+      source_d[k] <= MACROS'(1) << source_c[k];
+    end
     high_b   <= high_a;
     high_c   <= high_b;
     high_d   <= high_c;
@@ -428,15 +434,29 @@ module dequantizer
   // Weight select and parity
   // ---------------------------------------------------------------------------
 
-  logic signed [23:0] adjusted_e [2];
-  logic        [18:0] weight_e   [2];
+  // The parity of each read word is formed beside its read register, before
+  // the select, so that the select passes one bit instead of 39.
+  logic signed [23:0] adjusted_e  [2];
+  logic        [18:0] weight_e    [2];
+  logic        [37:0] selected    [2];
+  logic        [1:0]  word_fail;
   logic               parity_fail;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      selected[k] = '0;
+      for (int i = 0; i < MACROS; i++) begin
+        selected[k] = selected[k] | ({38{source_d[k][i]}} & read_word[i][37:0]);
+      end
+      word_fail[k] = |(source_d[k] & read_parity);
+    end
+  end
 
   always_comb begin
     parity_fail = 1'b0;
     for (int k = 0; k < 2; k++) begin
       if (stage_pair[4] && !stage_position[4].llf[k]) begin
-        parity_fail = parity_fail | (^read_word[source_d[k]]);
+        parity_fail = parity_fail | word_fail[k];
       end
     end
   end
@@ -448,10 +468,10 @@ module dequantizer
         weight_e[k] <= LLF_WEIGHT;
       end
       else if (high_d[k]) begin
-        weight_e[k] <= read_word[source_d[k]][37:19];
+        weight_e[k] <= selected[k][37:19];
       end
       else begin
-        weight_e[k] <= read_word[source_d[k]][18:0];
+        weight_e[k] <= selected[k][18:0];
       end
     end
   end
