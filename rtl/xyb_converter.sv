@@ -291,7 +291,9 @@ module xyb_converter
   logic           arrival;
   logic           write_entry;
   logic           read_entry;
+  logic           read_entry_next;
   logic [1:0]     entry_valid;
+  logic [1:0]     entry_valid_next;
   logic [1:0]     entry_last;
   logic [1:0]     entry_clk;
   logic [63:0]    entry_y [2];
@@ -356,36 +358,43 @@ module xyb_converter
   logic [23:0]    feed_b;
   logic           feed_last;
 
-  assign feed      = entry_valid[read_entry];
   assign freeing   = feed & advance & (pixel_index == 2'd3);
   assign feed_y    = entry_y[read_entry][16*pixel_index +: 16];
   assign feed_x    = entry_x[read_entry][16*pixel_index +: 16];
   assign feed_b    = entry_b[read_entry][24*pixel_index +: 24];
   assign feed_last = entry_last[read_entry] & (pixel_index == 2'd3);
 
+  always_comb begin
+    read_entry_next  = read_entry ^ freeing;
+    entry_valid_next = entry_valid;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (arrival && write_entry == 1'(entry)) begin
+        entry_valid_next[entry] = 1'b1;
+      end else if (freeing && read_entry == 1'(entry)) begin
+        entry_valid_next[entry] = 1'b0;
+      end
+    end
+  end
+
+  // The valid flag of the entry being read is held in a flop of its own, so
+  // that the bank request does not start from a select by read_entry.
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
       write_entry <= 1'b0;
       read_entry  <= 1'b0;
       pixel_index <= '0;
+      feed        <= 1'b0;
     end else begin
       if (arrival) begin
         write_entry <= ~write_entry;
       end
       if (feed & advance) begin
         pixel_index <= pixel_index + 2'd1;
-        if (pixel_index == 2'd3) begin
-          read_entry <= ~read_entry;
-        end
       end
-      for (int entry = 0; entry < 2; entry++) begin
-        if (arrival && write_entry == 1'(entry)) begin
-          entry_valid[entry] <= 1'b1;
-        end else if (freeing && read_entry == 1'(entry)) begin
-          entry_valid[entry] <= 1'b0;
-        end
-      end
+      read_entry  <= read_entry_next;
+      entry_valid <= entry_valid_next;
+      feed        <= entry_valid_next[read_entry_next];
     end
   end
 
