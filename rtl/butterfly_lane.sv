@@ -24,8 +24,8 @@ module butterfly_lane
   input  logic                               copy,
 
   input  logic                               read_g_bank,
-  input  logic [4:0]                         read_address0,
-  input  logic [4:0]                         read_address1,
+  input  logic [31:0]                        read_address0,
+  input  logic [31:0]                        read_address1,
   input  logic [butterfly_constants_pkg::CONSTANT_BITS-1:0] constant,
   input  logic                               write_back,
   input  logic                               write_g_bank,
@@ -135,14 +135,20 @@ module butterfly_lane
   // Butterfly read
   // ---------------------------------------------------------------------------
 
-  // The bank addresses arrive decoded from the controller's step register,
-  // so the read multiplexers select straight from flops.
+  // The bank addresses arrive one-hot from the controller's step register,
+  // so each bank read is an AND-OR of its 32 words under select flops.
   logic [SAMPLE_BITS-1:0] read_data    [2];
   logic [SAMPLE_BITS-1:0] g_read;
   logic [SAMPLE_BITS-1:0] h_read;
 
-  assign read_data[0] = work_store[0][read_address0];
-  assign read_data[1] = work_store[1][read_address1];
+  always_comb begin
+    read_data[0] = '0;
+    read_data[1] = '0;
+    for (int word = 0; word < 32; word++) begin
+      read_data[0] = read_data[0] | ({SAMPLE_BITS{read_address0[word]}} & work_store[0][word]);
+      read_data[1] = read_data[1] | ({SAMPLE_BITS{read_address1[word]}} & work_store[1][word]);
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
     g_read <= read_data[read_g_bank];

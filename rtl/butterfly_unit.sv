@@ -501,8 +501,8 @@ module butterfly_unit
     logic [5:0] pass_h_index;
     logic [3:0] lane_pass;
     logic [3:0] read_g_bank;
-    logic [3:0][4:0] read_address0;
-    logic [3:0][4:0] read_address1;
+    logic [3:0][31:0] read_select0;
+    logic [3:0][31:0] read_select1;
     logic [5:0] constant_index;
     logic       write_back;
     logic       last_level;
@@ -586,16 +586,22 @@ module butterfly_unit
     return step;
   endfunction
 
-  // each lane's bank addresses, decoded as a step moves into the step register
+  // Each lane's bank addresses are decoded to one-hot word selects as a step
+  // moves into the step register, so that the 32-word read of each bank is
+  // an AND-OR from flops and no address flop fans out to a multiplexer tree.
   function automatic step_t read_decode(input step_t step);
     for (int lane = 0; lane < LANES; lane++) begin
       logic [5:0] g_read_index;
       logic [5:0] h_read_index;
-      g_read_index              = step.lane_pass[lane] ? step.pass_g_index : step.g_index;
-      h_read_index              = step.lane_pass[lane] ? step.pass_h_index : step.h_index;
-      step.read_g_bank[lane]    = index_parity(g_read_index);
-      step.read_address0[lane]  = step.read_g_bank[lane] ? h_read_index[5:1] : g_read_index[5:1];
-      step.read_address1[lane]  = step.read_g_bank[lane] ? g_read_index[5:1] : h_read_index[5:1];
+      logic [4:0] address0;
+      logic [4:0] address1;
+      g_read_index            = step.lane_pass[lane] ? step.pass_g_index : step.g_index;
+      h_read_index            = step.lane_pass[lane] ? step.pass_h_index : step.h_index;
+      step.read_g_bank[lane]  = index_parity(g_read_index);
+      address0                = step.read_g_bank[lane] ? h_read_index[5:1] : g_read_index[5:1];
+      address1                = step.read_g_bank[lane] ? g_read_index[5:1] : h_read_index[5:1];
+      step.read_select0[lane] = 32'd1 << address0;
+      step.read_select1[lane] = 32'd1 << address1;
     end
     return step;
   endfunction
@@ -793,8 +799,8 @@ module butterfly_unit
       .preadd_write_target (preadd_write_target),
       .copy                (boundary),
       .read_g_bank         (step.read_g_bank[i]),
-      .read_address0       (step.read_address0[i]),
-      .read_address1       (step.read_address1[i]),
+      .read_address0       (step.read_select0[i]),
+      .read_address1       (step.read_select1[i]),
       .constant            (constant),
       .write_back          (tag[3].valid && tag[3].write_back),
       .write_g_bank        (tag[3].write_g_bank),
