@@ -34,7 +34,7 @@ module dequantizer
 
   localparam int LATENCY          = 12;
   localparam int MACROS           = 7;
-  localparam int TAG_STAGE        = 4;
+  localparam int TAG_STAGE        = 5;
   localparam int MULTIPLIER_STAGE = 7;
 
   // LLF values take the same arithmetic with adj = q * 256, w = 64 and
@@ -434,12 +434,15 @@ module dequantizer
   // Weight select and parity
   // ---------------------------------------------------------------------------
 
-  // The parity of each read word is formed beside its read register, before
-  // the select, so that the select passes one bit instead of 39.
+  // The parity of each read word is formed beside its read register and
+  // registered at stage 5, with the macro select, before one bit is
+  // selected. The check is therefore made at stage 5, a cycle after the
+  // weight select, and the tag is copied at stage 5 to match.
   logic signed [23:0] adjusted_e  [2];
   logic        [18:0] weight_e    [2];
   logic        [37:0] selected    [2];
-  logic        [1:0]  word_fail;
+  logic [MACROS-1:0]  source_e    [2];
+  logic [MACROS-1:0]  parity_e;
   logic               parity_fail;
 
   always_comb begin
@@ -448,20 +451,21 @@ module dequantizer
       for (int i = 0; i < MACROS; i++) begin
         selected[k] = selected[k] | ({38{source_d[k][i]}} & read_word[i][37:0]);
       end
-      word_fail[k] = |(source_d[k] & read_parity);
     end
   end
 
   always_comb begin
     parity_fail = 1'b0;
     for (int k = 0; k < 2; k++) begin
-      if (stage_pair[4] && !stage_position[4].llf[k]) begin
-        parity_fail = parity_fail | word_fail[k];
+      if (stage_pair[5] && !stage_position[5].llf[k]) begin
+        parity_fail = parity_fail | (|(source_e[k] & parity_e));
       end
     end
   end
 
   always_ff @(posedge datapath_clk) begin
+    parity_e <= read_parity;
+    source_e <= source_d;
     for (int k = 0; k < 2; k++) begin
       adjusted_e[k] <= adjusted_d[k];
       if (stage_position[4].llf[k]) begin
