@@ -19,6 +19,7 @@ module transpose_store
   input  logic [1:0]       converter_read_macro,
   input  logic [7:0]       converter_read_address,
   output logic             converter_read_grant,
+  output logic             converter_bank_free,
   output logic [95:0]      converter_read_data,
 
   input  logic [3:0]       lane_load_request,
@@ -161,6 +162,11 @@ module transpose_store
   access_t    access      [4];
   logic [3:0] converter_hit;
   logic [3:0] writer_hit;
+
+  // The converter's bank is free when no lane stores to it or loads from
+  // it. This does not depend on the converter's own request, so that the
+  // converter can form its pixel read without a round trip through here.
+  assign converter_bank_free = !lane_store_valid[converter_read_macro] && !lane_load_request[converter_read_macro];
 
   always_comb begin
     converter_read_grant = 1'b0;

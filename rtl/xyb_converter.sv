@@ -20,6 +20,7 @@ module xyb_converter
   output logic [1:0]             converter_read_macro,
   output logic [7:0]             converter_read_address,
   input  logic                   converter_read_grant,
+  input  logic                   converter_bank_free,
   input  logic [95:0]            converter_read_data,
 
   output logic                   pixel_read_request,
@@ -255,7 +256,7 @@ module xyb_converter
   assign converter_read_address = job_whole ? {row[5:2], strip}
                                             : ({3'b000, row[5:1]} << (job_cols_log2 - 3'd2)) | {4'b0000, strip};
 
-  assign pixel_read_request = read_issue & converter_read_grant;
+  assign pixel_read_request = read_issue & converter_bank_free;
   assign pixel_read_half    = job_whole ? pixel_word[8] : job_pixel_half;
   assign pixel_read_address = pixel_word[7:0];
 
@@ -692,6 +693,7 @@ module xyb_converter
       assert (!(arrival && entry_valid[write_entry]));
       assert (reserved != 2'd3);
       assert (!(job_accept && ((|stage_valid) || (|entry_valid) || (|flight_valid))));
+      assert (pixel_read_request == (converter_read_request & converter_read_grant));
     end
   end
 

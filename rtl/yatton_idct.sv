@@ -163,6 +163,7 @@ module yatton_idct
   logic [1:0]       converter_read_macro;
   logic [7:0]       converter_read_address;
   logic             converter_read_grant;
+  logic             converter_bank_free;
   logic [95:0]      converter_read_data;
 
   // ---------------------------------------------------------------------------
@@ -250,6 +251,7 @@ module yatton_idct
     .converter_read_macro    (converter_read_macro),
     .converter_read_address  (converter_read_address),
     .converter_read_grant    (converter_read_grant),
+    .converter_bank_free     (converter_bank_free),
     .converter_read_data     (converter_read_data),
     .lane_load_request       (lane_load_request),
     .lane_load_address       (lane_load_address),
@@ -370,6 +372,7 @@ module yatton_idct
     .converter_read_macro   (converter_read_macro),
     .converter_read_address (converter_read_address),
     .converter_read_grant   (converter_read_grant),
+    .converter_bank_free    (converter_bank_free),
     .converter_read_data    (converter_read_data),
     .pixel_read_request     (pixel_read_request),
     .pixel_read_half        (pixel_read_half),

@@ -82,6 +82,7 @@ module converter_bench;
     .converter_read_macro   (converter_read_macro),
     .converter_read_address (converter_read_address),
     .converter_read_grant   (converter_read_grant),
+    .converter_bank_free    (grant_allow),
     .converter_read_data    (converter_read_data),
     .pixel_read_request     (pixel_read_request),
     .pixel_read_half        (pixel_read_half),

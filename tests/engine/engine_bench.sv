@@ -25,6 +25,7 @@ module engine_bench;
   logic [1:0]       converter_read_macro;
   logic [7:0]       converter_read_address;
   logic             converter_read_grant;
+  logic             converter_bank_free;
   logic [95:0]      converter_read_data;
 
   logic [3:0]       lane_load_request;
