@@ -1002,16 +1002,22 @@ module butterfly_unit
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The X format select is taken from tag 3 into a flop, so that the
+  // format multiplexers of all 128 bits are selected straight from it.
+  logic pixel_chroma_x;
+
+  always_ff @(posedge clk) begin
+    pixel_chroma_x <= tag[3].group.channel == CHANNEL_X;
+  end
+
   always_ff @(posedge clk) begin
     logic [8:0] address;
-    logic       chroma_x;
     if (reset) begin
       pixel_write_valid <= 1'b0;
     end
     else begin
       pixel_write_valid <= pixel_output;
     end
-    chroma_x = tag[4].group.channel == CHANNEL_X;
     if (tag[4].group.wide) begin
       address = {tag[4].group.index, 5'd0} + 9'(tag[4].pixel_offset);
     end
@@ -1019,11 +1025,11 @@ module butterfly_unit
       address = 9'((9'(tag[4].group.index) << (tag[4].group.rows_log2 - 3'd1)) + 9'(tag[4].pixel_offset));
       address[8] = tag[4].group.pixel_half;
     end
-    pixel_write_macro   <= {address[8], chroma_x};
+    pixel_write_macro   <= {address[8], pixel_chroma_x};
     pixel_write_address <= address[7:0];
     for (int lane = 0; lane < LANES; lane++) begin
-      pixel_write_data[16*lane +: 16]      <= pixel_format(result0[lane], chroma_x);
-      pixel_write_data[64 + 16*lane +: 16] <= pixel_format(result1[lane], chroma_x);
+      pixel_write_data[16*lane +: 16]      <= pixel_format(result0[lane], pixel_chroma_x);
+      pixel_write_data[64 + 16*lane +: 16] <= pixel_format(result1[lane], pixel_chroma_x);
     end
   end
 
