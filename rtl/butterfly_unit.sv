@@ -501,8 +501,8 @@ module butterfly_unit
     logic [5:0] pass_h_index;
     logic [3:0] lane_pass;
     logic [3:0] read_g_bank;
-    logic [3:0][4:0] read_address0;
-    logic [3:0][4:0] read_address1;
+    logic [3:0][31:0] read_select0;
+    logic [3:0][31:0] read_select1;
     logic [5:0] constant_index;
     logic       write_back;
     logic       last_level;
@@ -586,16 +586,22 @@ module butterfly_unit
     return step;
   endfunction
 
-  // each lane's bank addresses, decoded as a step moves into the step register
+  // Each lane's bank addresses are decoded to one-hot word selects as a step
+  // moves into the step register, so that the 32-word read of each bank is
+  // an AND-OR from flops and no address flop fans out to a multiplexer tree.
   function automatic step_t read_decode(input step_t step);
     for (int lane = 0; lane < LANES; lane++) begin
       logic [5:0] g_read_index;
       logic [5:0] h_read_index;
-      g_read_index              = step.lane_pass[lane] ? step.pass_g_index : step.g_index;
-      h_read_index              = step.lane_pass[lane] ? step.pass_h_index : step.h_index;
-      step.read_g_bank[lane]    = index_parity(g_read_index);
-      step.read_address0[lane]  = step.read_g_bank[lane] ? h_read_index[5:1] : g_read_index[5:1];
-      step.read_address1[lane]  = step.read_g_bank[lane] ? g_read_index[5:1] : h_read_index[5:1];
+      logic [4:0] address0;
+      logic [4:0] address1;
+      g_read_index            = step.lane_pass[lane] ? step.pass_g_index : step.g_index;
+      h_read_index            = step.lane_pass[lane] ? step.pass_h_index : step.h_index;
+      step.read_g_bank[lane]  = index_parity(g_read_index);
+      address0                = step.read_g_bank[lane] ? h_read_index[5:1] : g_read_index[5:1];
+      address1                = step.read_g_bank[lane] ? g_read_index[5:1] : h_read_index[5:1];
+      step.read_select0[lane] = 32'd1 << address0;
+      step.read_select1[lane] = 32'd1 << address1;
     end
     return step;
   endfunction
@@ -793,8 +799,8 @@ module butterfly_unit
       .preadd_write_target (preadd_write_target),
       .copy                (boundary),
       .read_g_bank         (step.read_g_bank[i]),
-      .read_address0       (step.read_address0[i]),
-      .read_address1       (step.read_address1[i]),
+      .read_address0       (step.read_select0[i]),
+      .read_address1       (step.read_select1[i]),
       .constant            (constant),
       .write_back          (tag[3].valid && tag[3].write_back),
       .write_g_bank        (tag[3].write_g_bank),
@@ -996,16 +1002,22 @@ module butterfly_unit
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The X format select is taken from tag 3 into a flop, so that the
+  // format multiplexers of all 128 bits are selected straight from it.
+  logic pixel_chroma_x;
+
+  always_ff @(posedge clk) begin
+    pixel_chroma_x <= tag[3].group.channel == CHANNEL_X;
+  end
+
   always_ff @(posedge clk) begin
     logic [8:0] address;
-    logic       chroma_x;
     if (reset) begin
       pixel_write_valid <= 1'b0;
     end
     else begin
       pixel_write_valid <= pixel_output;
     end
-    chroma_x = tag[4].group.channel == CHANNEL_X;
     if (tag[4].group.wide) begin
       address = {tag[4].group.index, 5'd0} + 9'(tag[4].pixel_offset);
     end
@@ -1013,11 +1025,11 @@ module butterfly_unit
       address = 9'((9'(tag[4].group.index) << (tag[4].group.rows_log2 - 3'd1)) + 9'(tag[4].pixel_offset));
       address[8] = tag[4].group.pixel_half;
     end
-    pixel_write_macro   <= {address[8], chroma_x};
+    pixel_write_macro   <= {address[8], pixel_chroma_x};
     pixel_write_address <= address[7:0];
     for (int lane = 0; lane < LANES; lane++) begin
-      pixel_write_data[16*lane +: 16]      <= pixel_format(result0[lane], chroma_x);
-      pixel_write_data[64 + 16*lane +: 16] <= pixel_format(result1[lane], chroma_x);
+      pixel_write_data[16*lane +: 16]      <= pixel_format(result0[lane], pixel_chroma_x);
+      pixel_write_data[64 + 16*lane +: 16] <= pixel_format(result1[lane], pixel_chroma_x);
     end
   end
 
