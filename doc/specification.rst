@@ -768,15 +768,15 @@ raises a new request only once it sees the acknowledge low.
 APB accesses reach the core through a four-phase request and acknowledge
 handshake. The APB side captures the address, write data and direction into
 registers without reset, then raises ``request``. The core synchronizes
-``request``, copies address and data when it first sees it, performs the
-access, places read data into a register without reset, and raises
-``acknowledge``. The APB side synchronizes ``acknowledge``, completes the
-transfer with the read data and ``apb_pslverr``, and drops ``request``. The
-core drops ``acknowledge`` when it sees ``request`` low. The carried
-registers change only while no request is open. The core drops a request
-that falls before it has acted on it. A synchronized copy of the core's reset
-state lets the APB side complete transfers with an error while the core is in
-reset.
+``request``, copies address and data when it first sees it (the address
+decoded into one select per register), performs the access, places read data
+into a register without reset, and raises ``acknowledge``. The APB side
+synchronizes ``acknowledge``, completes the transfer with the read data and
+``apb_pslverr``, and drops ``request``. The core drops ``acknowledge`` when
+it sees ``request`` low. The carried registers change only while no request
+is open. The core drops a request that falls before it has acted on it. A
+synchronized copy of the core's reset state lets the APB side complete
+transfers with an error while the core is in reset.
 
 7.4 Modes
 ---------
@@ -866,9 +866,10 @@ The core area is the macro area plus the synthesized cell area, divided by
 12 x 16.72 um x 84.0 um). The outline is fixed at RTL freeze from the
 synthesized area then measured.
 
-The RTL is frozen as of commit 92702c5. The one change since, the
-registered pre-add and load selects of the butterfly lanes, follows from
-the placed timing report of the frozen RTL and leaves the outline as it is.
+The RTL is frozen as of commit 92702c5. The changes since, the
+registered pre-add and load selects of the butterfly lanes and the
+registered read selects of run 08, follow from placed timing reports and
+leave the outline as it is.
 Synthesis of the frozen RTL gives 206,423 cells with 25,773 um2 of cell
 area, so the core is (40,563 + 25,773) / 0.56 = 118,457 um2. At an aspect of
 1.2, with the width snapped to whole sites (0.054 um) and the height to

@@ -37,12 +37,21 @@ Cell area excludes the 19 macros (40,563 um2).
         registered, frozen outline
    07b  07a with copy by write hit,   placement       -160.0   -7.1          +30.6     --        --     211,314     29,211
         index mask in a flop
+   08   read selects registered,      placement       -22.2    -0.1          +30.6     --        --     203,845     28,610
+        channels without rows
    ===  ============================  ==============  =======  ============  ========  ========  =====  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
 (commits ``cc26397`` to ``d6cf4bd``, see 07_preadd_select.rst); the
 pre-add and load paths left the critical list, and the worst paths moved
 to units that the changes do not touch.
+
+Run 08 is the placement trial of the registered read selects (commits
+``7910522`` to ``e155125``, see Run 08: registered read selects) on the
+floorplan of commit ``b5186a4``, whose weight store pin channels have no
+rows below their mouths. Its figures are those of commit ``e155125`` (trial
+08d). The RTL of run 07b placed on that floorplan gave -398.1 ps and -8.5 ns
+(trial 08r), on the weight parity.
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
 run 04's placed database through the clock tree, scan stitching, hold repair

@@ -90,7 +90,12 @@ synthesized area (doc/specification.rst, section 10.1): core 377.028 x
 registered pre-add and load selects of commits cc26397 to d6cf4bd, which
 passes the bench, coverage and mutants and was placed in runs 07a and 07b
 (runs/07_preadd_select.rst): WNS -160.0 ps and TNS -7.1 ns against run 06b's
--185.7 ps and -27.1 ns, and 198,869 cells after synthesis.
+-185.7 ps and -27.1 ns, and 198,869 cells after synthesis. Run 07b's worst
+paths led to the registered read selects of commits 7910522 to e155125,
+which pass the bench, coverage and mutants and were placed in run 08 on the
+floorplan of commit b5186a4: WNS -22.2 ps and TNS -0.1 ns against -398.1 ps
+and -8.5 ns for run 07b's RTL on the same floorplan, and 194,839 cells after
+synthesis.
 
 Run 06b (the frozen RTL on the frozen outline) misses setup by 129.5 ps at
 global routing, on the pre-add word selects of the lanes, and its core_clk
