@@ -61,7 +61,7 @@ set pair_channel    12.0
 set weight6_channel 8.0
 set crossbar        30.0
 set pixel_channel   20.0
-set transpose_gap   10.0
+set transpose_gap   30.0
 set luma_channel    12.0
 set northwest_east  150.0
 
@@ -203,6 +203,8 @@ routing_channel [expr {$weight6_x + $weight_width}] 0 $transpose_west $channel_t
 # routes overflowed there by up to four tracks a gcell, on the lanes' and
 # the dequantizer's nets, then closed with detours that cost 1.4 ns of
 # setup. A routing channel between the banks of each stack opens M2 and M4.
+# At 10 um (run 10) the east stack and its channel still overflowed by
+# 3,464 gcells, so the channel is 30 um.
 foreach x [list $transpose_west $transpose_east] {
     routing_channel $x $bank_height [expr {$x + $bank_width}] $transpose_upper
 }
