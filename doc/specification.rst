@@ -903,12 +903,13 @@ The floorplan follows the data flow from west to east, as listed below.
    North-west      y 175 to 272, x 0 to 150 coefficient input at the west pins, dequantizer,
                                             chroma-from-luma, L0 to L3 flush with the north
                                             edge in two facing pairs
-   South centre    y 0 to 200, x 192 to 262 T0 to T3 in two stacks of two facing a 30 um
-                                            central channel that holds the crossbar, the
-                                            banks of each stack 30 um apart
+   South centre    y 0 to 170, x 192 to 322 T0 to T3 in two stacks of two facing a 96 um
+                                            central channel that holds the crossbar and
+                                            the lanes, the east stack back to back with
+                                            the pixel store
    North centre    y 175 to 272,            butterfly lanes, block scheduler, APB registers
                    x 150 to 262             under the north pins
-   East            x 262 to 326             P0 to P3 in two stacks of two facing a 20 um
+   East            x 322 to 377             P0 to P3 in two stacks of two facing a 20 um
                                             channel, converter and output registers at the
                                             east pins
    ==============  =======================  ====================================================
@@ -918,9 +919,8 @@ with the core edge where they meet it, and have a 2 um halo. Channel mouths
 get soft placement blockages. The four weight store pin channels carry
 routing only: below their mouths (the top 10 um of each channel) they have
 no rows and a hard placement blockage, so the registers and buffers on the
-weight store pins are placed at the mouths. The 30 um between the banks of
-each transpose stack has no rows either, so that M2 and M4 can cross the
-stacks, over which only M6 runs east to west.
+weight store pins are placed at the mouths. No logic is placed east of the
+transpose stacks, because only M6 runs east to west over them.
 
 10.3 Power grid
 ---------------

@@ -59,9 +59,8 @@ lassign [size_of $macro(T0)] bank_width bank_height
 # Positions below count from the core's lower left corner.
 set pair_channel    12.0
 set weight6_channel 8.0
-set crossbar        30.0
 set pixel_channel   20.0
-set transpose_gap   30.0
+set stack_joint     2.0
 set luma_channel    12.0
 set northwest_east  150.0
 
@@ -82,19 +81,23 @@ for {set pair 0} {$pair < 3} {incr pair} {
 set weight6_x [expr {3 * $pair_pitch}]
 lappend placements W6 $weight6_x 0 MY
 
-# transpose store: half 0 (T0, T1) west of the crossbar, half 1 (T2, T3) east
-set transpose_west $south_centre
-set transpose_east [expr {$transpose_west + $bank_width + $crossbar}]
-set transpose_upper [expr {$bank_height + $transpose_gap}]
-set transpose_top [expr {$transpose_upper + $bank_height}]
-lappend placements T0 $transpose_west 0 MY T1 $transpose_west $transpose_upper MY
-lappend placements T2 $transpose_east 0 R0 T3 $transpose_east $transpose_upper R0
-
 # pixel store flush with the east edge, halves (P0, P1) and (P2, P3)
 set pixel_east [expr {$core_right - $core_left - $bank_width}]
 set pixel_west [expr {$pixel_east - $pixel_channel - $bank_width}]
 lappend placements P0 $pixel_west 0 MY P1 $pixel_west $bank_height MY
 lappend placements P2 $pixel_east 0 R0 P3 $pixel_east $bank_height R0
+
+# Run 09 placed lanes between the east transpose stack and the pixel store,
+# and their nets to the crossbar crossed the stack, over which only M6 runs
+# east to west. Global routing overflowed there and closed with detours
+# that cost 1.4 ns of setup, also with a 30 um channel through the stacks
+# (runs 10 and 11). The east stack now stands back to back with the pixel
+# store, so the crossbar channel between the stacks holds the lanes.
+set transpose_west $south_centre
+set transpose_east [expr {$pixel_west - $stack_joint - $bank_width}]
+set transpose_top [expr {2 * $bank_height}]
+lappend placements T0 $transpose_west 0 MY T1 $transpose_west $bank_height MY
+lappend placements T2 $transpose_east 0 R0 T3 $transpose_east $bank_height R0
 
 # luma store flush with the north edge, ending at the north-west region's edge
 set luma_y [expr {$core_top - $core_bottom - $bank_height}]
@@ -198,16 +201,6 @@ for {set pair 0} {$pair < 3} {incr pair} {
     routing_channel $x 0 [expr {$x + $pair_channel}] $channel_top
 }
 routing_channel [expr {$weight6_x + $weight_width}] 0 $transpose_west $channel_top
-
-# Over the transpose stacks only M6 runs east to west, and run 09's global
-# routes overflowed there by up to four tracks a gcell, on the lanes' and
-# the dequantizer's nets, then closed with detours that cost 1.4 ns of
-# setup. A routing channel between the banks of each stack opens M2 and M4.
-# At 10 um (run 10) the east stack and its channel still overflowed by
-# 3,464 gcells, so the channel is 30 um.
-foreach x [list $transpose_west $transpose_east] {
-    routing_channel $x $bank_height [expr {$x + $bank_width}] $transpose_upper
-}
 
 # =============================================================================
 # Pins by interface

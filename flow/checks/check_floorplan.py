@@ -38,7 +38,7 @@ def regions(width, height):
     return {
         "W": (0, 0, 192, 167),
         "L": (0, height - 97, 150, height),
-        "T": (192, 0, 262, 200),
+        "T": (192, 0, width - 55, 170),
         "P": (width - 64, 0, width, height),
     }
 
