@@ -39,6 +39,14 @@ Cell area excludes the 19 macros (40,563 um2).
         index mask in a flop
    08   read selects registered,      placement       -22.2    -0.1          +30.6     --        --     203,845     28,610
         channels without rows
+   09   07b's RTL, weight pin         global route    -1,769.9 -1,894.0      -608.8    0         --     219,355     31,778
+        channels without rows
+   10   09 with clock gate clones,    repair after    -235.2   -12.2         +2.9      3,848     --     215,681     31,655
+        10 um stack channel           tree
+   11   08's RTL, clones, 30 um       repair after    -178.2   -3.3          +9.2      3,133     --     210,750     31,033
+        stack channel                 tree
+   12   08's RTL, clones, east        global route    -218.3   -12.7         -10.7     0         --     209,739     30,906
+        stack by the pixel store
    ===  ============================  ==============  =======  ============  ========  ========  =====  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
@@ -52,6 +60,19 @@ floorplan of commit ``b5186a4``, whose weight store pin channels have no
 rows below their mouths. Its figures are those of commit ``e155125`` (trial
 08d). The RTL of run 07b placed on that floorplan gave -398.1 ps and -8.5 ns
 (trial 08r), on the weight parity.
+
+Run 09 took run 07b's RTL through the flow with the weight store pin
+channels kept for routing (commit ``b5186a4``). Its global routes needed 18
+extra passes and closed with detours over the east transpose stack, which
+wrecked timing, and its detailed routing was stopped at 80% of the first
+pass (09_routing_channels.rst). Runs 10 and 11 stopped after repair; their
+overflow is that of a trial with three extra global routing passes on the
+repaired database. Run 10 adds clock gate clones and a 10 um channel
+through each transpose stack (10_gate_clones.rst), run 11 the RTL of run 08
+and a 30 um channel (11_transpose_channel.rst). Run 12 puts the east
+transpose stack back to back with the pixel store, so that the lanes sit in
+the crossbar channel (commit ``0383527``, 12_crossbar_channel.rst); it
+reached global routing with no overflow after six extra passes.
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
 run 04's placed database through the clock tree, scan stitching, hold repair

@@ -12,10 +12,10 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 ![Layout](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check. The frozen RTL has been taken through placement,
-clock tree, scan stitching, timing repair and global routing; detailed
-routing does not yet finish in the time of a run, so the GDS and the
-complete sign-off run are still open (see Status and signoff/pending).
+bars and the mutant check, and places within 11 ps of the clock period. Run
+12 (commit 0383527) takes it through the clock tree, scan stitching, repair
+and global routing with no overflow; its detailed routing, the GDS and the
+complete sign-off run are the open steps (see Status and signoff/pending).
 
 ## Targets and results
 
@@ -27,18 +27,18 @@ crosses a macro is an estimate as well.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -129.5 ps, TNS -38.4 ns at global routing; -202.1 ps, -45.9 ns with run 06c's derating (estimates) | runs 06b and 06c, RTL 92702c5 |
-| Hold at FF | slack >= 0 | WNS -41.6 ps, TNS -2.0 ns at global routing; -30.1 ps, -1.2 ns in run 06c (estimates) | runs 06b and 06c |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -11.0 ps, TNS -0.08 ns after placement; -257.6 ps, -4.2 ns after the tree and repair; -218.3 ps, -12.7 ns at global routing (estimates) | run 12, commit 0383527 |
+| Hold at FF | slack >= 0 | +2.4 ps after repair; -10.7 ps, TNS -0.03 ns at global routing (estimates) | run 12 |
 | Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
-| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 206,423 after synthesis (187,790 by the sign-off count, buffers and ties aside), 224,784 after repair | run 06b; `signoff run --only size`, commit 0ccdd0c |
-| SLVT share | <= 25% of cells | 1.8% after repair | run 06b |
-| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; M7 carries 0.9% of the global routes | flow/derive_platform.py, flow/checks, run 06b |
-| Global routing | no overflow | 0, with M2 and M3 derated by 0.65 and 0.5 | run 06c, commit 0ccdd0c |
-| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 506.1 to 651.7 ps, skew 145.6 ps at the registers; 8 of 19 macros lead their registers by 20 to 60 ps | run 06b after repair, flow/checks/check_clock_tree.py |
-| Testbench | every run passes, under 40 s together | 5 of 5 pass; 148 s together (177 s on a loaded machine) | `signoff run --only bench`, commits 15ffda5 and 0ccdd0c |
-| Coverage | 90% of lines and branches | 99.85% lines, 99.74% branches | `signoff run --only coverage`, commit 0ccdd0c |
-| Mutants | bars of the sign-off command | PASS, 3 survivors, each argued unobservable in tb/README.rst | `signoff run --only mutants`, commit 0ccdd0c |
+| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 194,839 after synthesis with buffers and ties, 209,739 after repair | runs 08 and 12 |
+| SLVT share | <= 25% of cells | 0.7% after repair | run 12 |
+| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; M7 carries 4.2% of the global routes | flow/derive_platform.py, flow/checks, run 12 |
+| Global routing | no overflow | 0, after 6 extra passes | run 12 |
+| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 469.2 to 600.5 ps, skew 131.4 ps at the registers; 19 of 19 macros 21.7 to 55.5 ps ahead of their registers | run 12 after repair, flow/checks/check_clock_tree.py |
+| Testbench | every run passes, under 40 s together | 5 of 5 pass; 148 s together (177 s on a loaded machine) | `signoff run --only bench`, commits 15ffda5, 0ccdd0c and e155125 |
+| Coverage | 90% of lines and branches | 99.86% lines, 99.74% branches | `signoff run --only coverage`, commit e155125 |
+| Mutants | bars of the sign-off command | PASS, 29 of 30 and 18 of 20 caught; the 3 survivors are argued unobservable in tb/README.rst | `signoff run --only mutants`, commit e155125 |
 | Gate-level simulation | every bench run on both netlists, four starts each | synthesized netlist: 20 of 20 runs pass; final netlist: not yet run | `signoff run --only gatesim`, commit 9142d3c |
 | Sign-off | SIGNOFF PASS | not reached | runs/README.rst |
 
@@ -85,30 +85,33 @@ not apply here: there is no block view to disagree with.
 
 The RTL was frozen at commit 92702c5. The outline follows from its
 synthesized area (doc/specification.rst, section 10.1): core 377.028 x
-313.2 um, die 381.348 x 317.52 um. Runs 06b and 06c are of that RTL. Run
-06b's placed timing report led to one change after the freeze, the
-registered pre-add and load selects of commits cc26397 to d6cf4bd, which
-passes the bench, coverage and mutants and was placed in runs 07a and 07b
-(runs/07_preadd_select.rst): WNS -160.0 ps and TNS -7.1 ns against run 06b's
--185.7 ps and -27.1 ns, and 198,869 cells after synthesis. Run 07b's worst
-paths led to the registered read selects of commits 7910522 to e155125,
-which pass the bench, coverage and mutants and were placed in run 08 on the
-floorplan of commit b5186a4: WNS -22.2 ps and TNS -0.1 ns against -398.1 ps
-and -8.5 ns for run 07b's RTL on the same floorplan, and 194,839 cells after
-synthesis.
+313.2 um, die 381.348 x 317.52 um. Two changes followed from placed timing
+reports after the freeze: the registered pre-add and load selects of
+commits cc26397 to d6cf4bd (runs 07a and 07b) and the registered read
+selects of commits 7910522 to e155125 (run 08). Each passes the bench,
+coverage and mutants. With both, the design places at WNS -22.2 ps (run 08)
+and -11.0 ps (run 12) against -185.7 ps for the frozen RTL (run 06b).
 
-Run 06b (the frozen RTL on the frozen outline) misses setup by 129.5 ps at
-global routing, on the pre-add word selects of the lanes, and its core_clk
-tree has 145.6 ps of skew at its registers. Run 06c takes run 06b's
-repaired database through global routing again, with M2 and M3 derated
-harder, and through detailed routing. Detailed routing is the open step.
-Its first pass over 224,784 cells runs for hours, because single workers on
-the pin edges of the weight store macros, where two macros face each other
-across a 10 to 12 um channel, hold the other threads idle for 20 to 60
-minutes at a time (runs/06c_routing.rst). Run 06c's first pass had reached
-70% of its workers, with 33,287 violations, after 179 minutes when this
-page was written, so no routed database, GDS or whole sign-off run exists
-yet. The runs and their records are in runs/README.rst.
+Runs 09 to 12 changed the floorplan and the clock tree to get through
+routing (runs/README.rst). Detailed routing of runs 06c and 09 ran for hours,
+first on workers at the pin edges of facing weight store macros, whose
+channels the placer had filled with logic, then over the whole die. The
+weight store pin channels now carry routing only (run 09). Over the
+transpose stacks only M6 runs east to west, and lanes placed east of them
+made global routing overflow there and close with detours that cost over a
+nanosecond of setup; the east stack now stands back to back with the pixel
+store, so the lanes sit in the crossbar channel between the stacks (run
+12). Clock gates that drive more than 32 registers are cloned before the
+tree is built, which halved the skew at the registers (runs 10 and 11).
+
+Run 12 reached global routing with no overflow, -218.3 ps of setup at the
+slow corner and -10.7 ps of hold at the fast corner. Its worst setup path
+runs from the synchronized core reset to the enables of the clock gates,
+which sit about 170 ps earlier in the tree than the reset register. The
+clock tree still has 131.4 ps of skew and about 550 ps of insertion against
+the project limits of 60 ps and 350 ps. Its detailed routing was running
+when this page was written, so no routed database, GDS or whole sign-off
+run exists yet.
 
 The detailed router needs one workaround. With M8 and M9 removed, the Pad
 layer sits right above M7 with no cut layer between, and the router's track
