@@ -50,8 +50,9 @@ export ECO_DRT_END_ITERATION ?= 3
 
 # fill and stream
 # Decaps fill the wide gaps: with fillers alone, run 12 took 1.25 million
-# of them, which the GDS and its decks carry as instances.
-export FILL_CELLS := $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_L)
+# of them, which the GDS and its decks carry as instances. The placer fills
+# next to each cell with its own Vt, so every Vt has the whole list.
+export FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 export CELL_GDS   := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 BACK_COMMON := flow/common.tcl flow/corners.tcl $(PLATFORM)/checked
