@@ -370,7 +370,7 @@ test-early: $(CI_DB)
 
 .PHONY: signoff own-checks
 
-own-checks: checks final_check clock_check scan-shift four-state scan-selftest selftest
+own-checks: checks final_check clock_check scan-shift scan-shift-final four-state scan-selftest selftest
 
 # Both parts run side by side, the project's checks into their own log;
 # either one failing fails the target. The command reads this build folder's

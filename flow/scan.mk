@@ -18,7 +18,7 @@ SHIFT_SIM      = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) -
                  --order $(SCAN_ORDER) --threads $(SIM_THREADS)
 FOUR_STATE_SIM = $(PYTHON) scripts/four_state_sim.py --netlist $(NETLIST)
 
-.PHONY: scan-stitch scan-check scan-shift four-state scan-selftest
+.PHONY: scan-stitch scan-check scan-shift scan-shift-final four-state scan-selftest
 
 # =============================================================================
 # Stitching
@@ -50,6 +50,15 @@ scan-shift: $(SCAN)/shift/passed
 $(SCAN)/shift/passed: $(SCAN_DB) scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
 	@mkdir -p $(@D)
 	$(SHIFT_SIM) --work $(@D) | tee $(@D)/summary.txt
+	touch $@
+
+# the same test on the netlist of the sign-off database
+scan-shift-final: $(SCAN)/shift_final/passed
+
+$(SCAN)/shift_final/passed: $(BUILD)/eco.odb $(SCAN_DB) scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD)/eco.v --chains $(SCAN_CHAINS) --order $(SCAN_ORDER) \
+	    --threads $(SIM_THREADS) --work $(@D) | tee $(@D)/summary.txt
 	touch $@
 
 four-state: $(SCAN)/four_state/passed
