@@ -12,7 +12,7 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 ![Layout](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check, and places within 11 ps of the clock period. Run
+bars and the mutant check, and places at a worst setup slack of -11.0 ps. Run
 12 (commit 0383527) takes it through the clock tree, scan stitching, repair
 and global routing with no overflow; its detailed routing, the GDS and the
 complete sign-off run are the open steps (see Status and signoff/pending).
