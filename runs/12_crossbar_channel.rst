@@ -88,8 +88,29 @@ All 19 macros lead their registers by 21.7 to 55.5 ps, within the 20 to
 ==================
 
 Detailed routing started at 04:12 with the flow's settings (sixteen
-passes at most) and was running when this record was written; fill, final
-views, the ECO round and the GDS follow it. The ECO round was run with
+passes at most). Its first pass ran faster than run 09's but had not ended
+after 132 minutes, when this record was written, and the stop ended it, so
+fill, final views, the ECO round and the GDS were not reached.
+
+.. table:: First pass of the detailed router, runs 09 and 12
+
+   ============================  ==========  ==========  ==========  ==========
+   Workers done                  09          violations  12          violations
+   ============================  ==========  ==========  ==========  ==========
+   10%                           1:09        0           1:05        0
+   20%                           6:53        4,972       5:40        5,070
+   40%                           12:49       24,949      13:33       24,595
+   60%                           51:46       37,176      40:06       36,916
+   70%                           106:42      40,547      74:43       40,774
+   80%                           129:12      61,670      84:11       49,395
+   90%                           --          --          102:33      52,144
+   ============================  ==========  ==========  ==========  ==========
+
+The first pass alone takes about two hours at 210,000 cells on 14 threads,
+and its violations grow to over 50,000, so the passes that repair them
+will take longer still. A first pass saved as a stage of its own, so that
+the repair passes can start from it in a later run, and fewer cells (the
+size bar is 150,000) are the next steps for routing. The ECO round was run with
 ``ECO_REPAIR=0``, which passes the final database through unchanged,
 because setup repair over the routed database was not expected to end in
 the time left. No sign-off run has read run 12 yet.
