@@ -16,6 +16,7 @@
     "rtl/dequantizer.sv",
     "rtl/input_writer.sv",
     "rtl/pixel_store.sv",
+    "rtl/reset_copy.sv",
     "rtl/sram_2048x39.sv",
     "rtl/sram_256x128.sv",
     "rtl/synchronizer.sv",

@@ -22,9 +22,9 @@ The rules that verification needs are listed below.
    ====  ==========================================================================
    Rule  Behaviour
    ====  ==========================================================================
-   C1    ``coef_ready`` is a flop. It is low from the third rising edge of
+   C1    ``coef_ready`` is a flop. It is low from the fourth rising edge of
          ``core_clk`` after ``core_rst_n`` falls until the first cycle after the
-         synchronized reset ends (section 7.2 of the specification).
+         core reset ends (section 7.2 of the specification).
    C2    The tile accepts one beat per cycle while it has room. It may hold
          ``coef_ready`` low for any number of cycles.
    C3    A varblock is a header followed by exactly 3·W·H/2 coefficient beats.
@@ -54,9 +54,9 @@ formats are in section 2.4 of the specification.
    ====  ==========================================================================
    Rule  Behaviour
    ====  ==========================================================================
-   P1    ``pix_valid`` is low from the third rising edge of ``core_clk`` after
-         ``core_rst_n`` falls until the first cycle after the synchronized
-         reset ends. A core reset discards every pixel not yet taken.
+   P1    ``pix_valid`` is low from the fourth rising edge of ``core_clk`` after
+         ``core_rst_n`` falls until the first cycle after the core reset ends.
+         A core reset discards every pixel not yet taken.
    P2    Varblocks leave in the order of their headers. An aborted varblock and
          a varblock with a strategy out of scope deliver no pixel.
    P3    ``pix_last`` is high on the last pixel of each delivered varblock and

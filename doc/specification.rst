@@ -741,21 +741,27 @@ hold uncertainty. The two are asynchronous.
 ----------
 
 Each reset is asynchronous at its port and enters its domain through a
-two-flop synchronizer, so a reset takes effect at the second rising edge of
-its clock after the port falls and ends at the second rising edge after the
-port rises. Every control flop takes the synchronized reset synchronously.
-Data flops (store words, pipeline data, the handshake's address and data
-registers) have no reset. Every clock gate's enable includes the synchronized
-reset of its domain, so the flops behind a gate see the reset.
+two-flop synchronizer. The APB reset takes effect at the second rising edge
+of ``apb_pclk`` after the port falls and ends at the second rising edge after
+the port rises. In the core domain every unit registers the synchronized
+reset once more, into copies of its own that are placed with the unit's
+logic (one per unit, and one per macro port or gate group where a unit
+holds many gates). The core reset therefore takes effect at the third rising
+edge of ``core_clk`` after the port falls and ends at the third rising edge
+after the port rises, in every unit on the same edge. Every control flop
+takes its unit's reset synchronously. Data flops (store words, pipeline
+data, the handshake's address and data registers) have no reset. Every
+clock gate's enable includes the reset copy of its unit, so the flops
+behind a gate see the reset.
 
 A core reset alone returns every core unit to idle, drops every varblock in
 flight, its pixels included, and clears the configuration copies to their
 defaults and the error bits. It leaves the weight store contents as they
 were. An APB transfer that targets the core while the core is in reset
 completes at once with ``apb_pslverr`` high. ``coef_ready`` and ``pix_valid``
-are low from the third rising edge of ``core_clk`` after ``core_rst_n`` falls
-until the first cycle after the synchronized reset ends, and a transfer
-offered in that first cycle is not taken.
+are low from the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls
+until the first cycle after the core reset ends, and a transfer offered in
+that first cycle is not taken.
 
 An APB reset alone returns the APB side to idle. The core keeps running,
 delivers pixels and keeps its registers. A transfer that the reset cut short
@@ -775,8 +781,9 @@ synchronizes ``acknowledge``, completes the transfer with the read data and
 ``apb_pslverr``, and drops ``request``. The core drops ``acknowledge`` when
 it sees ``request`` low. The carried registers change only while no request
 is open. The core drops a request that falls before it has acted on it. A
-synchronized copy of the core's reset state lets the APB side complete
-transfers with an error while the core is in reset.
+synchronized copy of the core reset, taken from the configuration
+registers' own reset copy, lets the APB side complete transfers with an
+error while the core is in reset.
 
 7.4 Modes
 ---------
@@ -789,7 +796,7 @@ In ``func`` both clocks run at their periods and ``scan_en`` is low. In
 
 Scan is full scan. Chains 0 to 15 hold the ``core_clk`` flops, balanced in
 length, and chain 16 holds the ``apb_pclk`` flops. Synchronizer stages are
-not scanned. Clock gates sit behind ``clock_gate`` wrappers at each lane,
+not scanned, while the units' core reset copies are. Clock gates sit behind ``clock_gate`` wrappers at each lane,
 each store's port registers and each unit, and ``scan_en`` drives their test
 enable. In layout every gate that drives more than 32 registers is cloned,
 one copy for each cluster of at most 32 of them, so that the clock tree

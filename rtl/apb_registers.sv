@@ -22,7 +22,7 @@ module apb_registers
   output logic        apb_pslverr,
 
   input  logic        clk,
-  input  logic        reset,
+  input  logic        core_reset,
   input  logic        scan_en,
 
   output logic        commit_pending,
@@ -51,6 +51,18 @@ module apb_registers
   input  logic        error_parity,
   input  logic [14:0] parity_tag
 );
+
+  // ---------------------------------------------------------------------------
+  // Core side reset
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
 
   // ---------------------------------------------------------------------------
   // Register map

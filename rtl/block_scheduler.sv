@@ -7,7 +7,7 @@ module block_scheduler
   import engine_pkg::*;
 (
   input  logic           clk,
-  input  logic           reset,
+  input  logic           core_reset,
 
   output logic [1:0]     half_free,
   output logic [1:0]     pixel_half_free,
@@ -42,6 +42,18 @@ module block_scheduler
   output logic           abort_done,
   output logic           engine_idle
 );
+
+  // ===========================================================================
+  // Unit reset
+  // ===========================================================================
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
 
   // ===========================================================================
   // Channel slots, one per transpose half

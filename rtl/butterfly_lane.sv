@@ -7,7 +7,7 @@ module butterfly_lane
   import engine_pkg::*;
 (
   input  logic                               clk,
-  input  logic                               reset,
+  input  logic                               core_reset,
   input  logic                               scan_en,
   input  logic                               active,
 
@@ -36,6 +36,25 @@ module butterfly_lane
   output logic [SAMPLE_BITS-1:0]             result0,
   output logic [SAMPLE_BITS-1:0]             result1
 );
+
+  // ---------------------------------------------------------------------------
+  // Reset copies
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+  logic work_reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
+
+  reset_copy u_work_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (work_reset)
+  );
 
   // ---------------------------------------------------------------------------
   // Lane clock
@@ -229,7 +248,7 @@ module butterfly_lane
 
     clock_gate u_clock_gate (
       .clk_in      (clk),
-      .enable      (copy | write_hit | reset),
+      .enable      (copy | write_hit | work_reset),
       .test_enable (scan_en),
       .clk_out     (entry_clk)
     );

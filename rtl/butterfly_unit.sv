@@ -7,7 +7,7 @@ module butterfly_unit
   import engine_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          reset,
+  input  logic                          core_reset,
   input  logic                          scan_en,
 
   input  logic                          group_valid,
@@ -34,6 +34,18 @@ module butterfly_unit
 
   output logic                          unit_idle
 );
+
+  // ===========================================================================
+  // Unit reset
+  // ===========================================================================
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
 
   localparam int CB = butterfly_constants_pkg::CONSTANT_BITS;
 
@@ -786,7 +798,7 @@ module butterfly_unit
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     butterfly_lane u_lane (
       .clk                 (clk),
-      .reset               (reset),
+      .core_reset          (core_reset),
       .scan_en             (scan_en),
       .active              (lanes_active),
       .load_valid          (lane_load_valid[i]),

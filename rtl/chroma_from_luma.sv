@@ -6,7 +6,7 @@ module chroma_from_luma
   import yatton_idct_pkg::*;
 (
   input  logic         clk,
-  input  logic         reset,
+  input  logic         core_reset,
   input  logic         scan_en,
 
   input  logic         dq_valid,
@@ -19,6 +19,18 @@ module chroma_from_luma
   output block_t       cfl_block,
   output sample_pair_t cfl_pair
 );
+
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
 
   localparam int LATENCY = 8;
   localparam int MACROS  = 4;
@@ -146,18 +158,25 @@ module chroma_from_luma
     /* verilator lint_off UNUSEDSIGNAL */
     logic [127:0] read_data;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic         port_reset;
+
+    reset_copy u_reset_copy (
+      .clk       (clk),
+      .reset_in  (core_reset),
+      .reset_out (port_reset)
+    );
 
     assign port_load[i] = (luma_write | luma_read) && luma_macro == 2'(i);
 
     clock_gate u_port_gate (
       .clk_in      (clk),
-      .enable      (port_load[i] | read_pending_q | reset),
+      .enable      (port_load[i] | read_pending_q | port_reset),
       .test_enable (scan_en),
       .clk_out     (port_clk)
     );
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (port_reset) begin
         chip_enable_q  <= 1'b0;
         write_enable_q <= 1'b0;
         read_pending_q <= 1'b0;

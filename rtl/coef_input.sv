@@ -6,7 +6,7 @@ module coef_input
   import yatton_idct_pkg::*;
 (
   input  logic        clk,
-  input  logic        reset,
+  input  logic        core_reset,
 
   input  logic        coef_valid,
   output logic        coef_ready,
@@ -35,6 +35,18 @@ module coef_input
   output logic        error_beat,
   output logic [14:0] error_tag
 );
+
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
 
   localparam int COUNT_BITS = 4;
 

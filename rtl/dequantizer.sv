@@ -7,7 +7,7 @@ module dequantizer
   import weight_map_pkg::*;
 (
   input  logic         clk,
-  input  logic         reset,
+  input  logic         core_reset,
   input  logic         scan_en,
 
   input  logic         token_valid,
@@ -31,6 +31,18 @@ module dequantizer
   output logic         error_parity,
   output logic [14:0]  parity_tag
 );
+
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
 
   localparam int LATENCY          = 12;
   localparam int MACROS           = 7;
@@ -288,16 +300,23 @@ module dequantizer
     logic [38:0] write_data_q;
     logic [38:0] read_data;
     logic [38:0] read_q;
+    logic        port_reset;
+
+    reset_copy u_reset_copy (
+      .clk       (clk),
+      .reset_in  (core_reset),
+      .reset_out (port_reset)
+    );
 
     clock_gate u_port_gate (
       .clk_in      (clk),
-      .enable      (port_load[i] | read_pending_q | reset),
+      .enable      (port_load[i] | read_pending_q | port_reset),
       .test_enable (scan_en),
       .clk_out     (port_clk)
     );
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (port_reset) begin
         chip_enable_q  <= 1'b0;
         write_enable_q <= 1'b0;
         read_pending_q <= 1'b0;

@@ -6,7 +6,7 @@ module input_writer
   import yatton_idct_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   reset,
+  input  logic                   core_reset,
   input  logic                   scan_en,
 
   input  logic                   cfl_valid,
@@ -36,6 +36,25 @@ module input_writer
   output logic                   abort_request,
   output logic                   abort_pixel_half
 );
+
+  // ===========================================================================
+  // Reset copies
+  // ===========================================================================
+
+  logic reset;
+  logic assembly_reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
+
+  reset_copy u_assembly_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (assembly_reset)
+  );
 
   typedef logic [SAMPLE_BITS-1:0] sample_t;
 
@@ -563,7 +582,7 @@ module input_writer
 
     clock_gate u_collect_gate (
       .clk_in      (clk),
-      .enable      (collect_hit | reset),
+      .enable      (collect_hit | assembly_reset),
       .test_enable (scan_en),
       .clk_out     (collect_clk)
     );
@@ -584,7 +603,7 @@ module input_writer
 
     clock_gate u_quarter_gate (
       .clk_in      (clk),
-      .enable      (quarter_hit | reset),
+      .enable      (quarter_hit | assembly_reset),
       .test_enable (scan_en),
       .clk_out     (quarter_clk)
     );
@@ -601,7 +620,7 @@ module input_writer
 
   clock_gate u_held_gate (
     .clk_in      (clk),
-    .enable      (hold_row | reset),
+    .enable      (hold_row | assembly_reset),
     .test_enable (scan_en),
     .clk_out     (held_clk)
   );
@@ -612,7 +631,7 @@ module input_writer
 
   clock_gate u_buffer_gate (
     .clk_in      (clk),
-    .enable      (release_held | move_row | haar_move | reset),
+    .enable      (release_held | move_row | haar_move | assembly_reset),
     .test_enable (scan_en),
     .clk_out     (buffer_clk)
   );

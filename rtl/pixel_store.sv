@@ -4,7 +4,7 @@
 
 module pixel_store (
   input  logic         clk,
-  input  logic         reset,
+  input  logic         core_reset,
   input  logic         scan_en,
 
   input  logic         pixel_write_valid,
@@ -18,6 +18,18 @@ module pixel_store (
   output logic [127:0] pixel_read_y,
   output logic [127:0] pixel_read_x
 );
+
+  // ---------------------------------------------------------------------------
+  // Unit reset
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
 
   logic [127:0] read_word [4];
   logic [2:0]   read_half;

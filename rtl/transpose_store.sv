@@ -6,7 +6,7 @@ module transpose_store
   import yatton_idct_pkg::*;
 (
   input  logic             clk,
-  input  logic             reset,
+  input  logic             core_reset,
   input  logic             scan_en,
 
   input  logic             cfl_valid,
@@ -46,6 +46,18 @@ module transpose_store
   output logic             abort_pixel_half
 );
 
+  // ===========================================================================
+  // Unit reset
+  // ===========================================================================
+
+  logic reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
+
   typedef enum logic [1:0] {
     ACCESS_STORE,
     ACCESS_LOAD,
@@ -67,7 +79,7 @@ module transpose_store
 
   input_writer u_input_writer (
     .clk                     (clk),
-    .reset                   (reset),
+    .core_reset              (core_reset),
     .scan_en                 (scan_en),
     .cfl_valid               (cfl_valid),
     .cfl_kind                (cfl_kind),
@@ -216,10 +228,17 @@ module transpose_store
     logic          read_pending;
     logic          port_clk;
     logic          read_clk;
+    logic          bank_reset;
+
+    reset_copy u_reset_copy (
+      .clk       (clk),
+      .reset_in  (core_reset),
+      .reset_out (bank_reset)
+    );
 
     // chip and write enables stay outside the gated groups
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (bank_reset) begin
         chip_enable  <= 1'b0;
         write_enable <= 1'b0;
         read_pending <= 1'b0;
@@ -235,7 +254,7 @@ module transpose_store
 
     clock_gate u_port_gate (
       .clk_in      (clk),
-      .enable      (served[i] | reset),
+      .enable      (served[i] | bank_reset),
       .test_enable (scan_en),
       .clk_out     (port_clk)
     );
@@ -270,7 +289,7 @@ module transpose_store
 
     clock_gate u_read_gate (
       .clk_in      (clk),
-      .enable      (read_pending | reset),
+      .enable      (read_pending | bank_reset),
       .test_enable (scan_en),
       .clk_out     (read_clk)
     );
@@ -289,7 +308,7 @@ module transpose_store
     logic granted;
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (bank_reset) begin
         granted <= 1'b0;
       end
       else begin
@@ -300,7 +319,7 @@ module transpose_store
     end
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!bank_reset) begin
         assert (chip_enable == granted);
         assert (!chip_enable || (access_q == ACCESS_STORE || access_q == ACCESS_WRITER) == write_enable);
       end

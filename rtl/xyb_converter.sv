@@ -6,7 +6,7 @@ module xyb_converter
   import yatton_idct_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   reset,
+  input  logic                   core_reset,
   input  logic                   scan_en,
 
   input  logic                   converter_job_valid,
@@ -36,6 +36,25 @@ module xyb_converter
   output logic [47:0]            pix_data,
   output logic                   pix_last
 );
+
+  // ---------------------------------------------------------------------------
+  // Reset copies
+  // ---------------------------------------------------------------------------
+
+  logic reset;
+  logic pipeline_reset;
+
+  reset_copy u_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (reset)
+  );
+
+  reset_copy u_pipeline_reset_copy (
+    .clk       (clk),
+    .reset_in  (core_reset),
+    .reset_out (pipeline_reset)
+  );
 
   // ---------------------------------------------------------------------------
   // Booth products and carry-save reduction
@@ -416,13 +435,13 @@ module xyb_converter
 
   clock_gate u_pipeline_gate (
     .clk_in      (clk),
-    .enable      ((advance & (feed | (|stage_valid))) | reset),
+    .enable      ((advance & (feed | (|stage_valid))) | pipeline_reset),
     .test_enable (scan_en),
     .clk_out     (pipeline_clk)
   );
 
   always_ff @(posedge pipeline_clk) begin
-    if (reset) begin
+    if (pipeline_reset) begin
       stage_valid <= '0;
     end else if (advance) begin
       stage_valid[0]    <= feed;

@@ -43,7 +43,7 @@ module yatton_idct
   // Resets
   // ---------------------------------------------------------------------------
 
-  logic reset;
+  logic core_reset;
   logic apb_reset;
   logic core_reset_released;
   logic apb_reset_released;
@@ -61,10 +61,13 @@ module yatton_idct
   );
 
   // Both edges of each reset pass the synchronizer, so the raw port reaches
-  // no flop but the synchronizer's first stage. The reset takes effect two
-  // edges after the port changes.
-  assign reset     = ~core_reset_released;
-  assign apb_reset = ~apb_reset_released;
+  // no flop but the synchronizer's first stage. Each core unit registers
+  // core_reset again in copies of its own, which are placed with the unit's
+  // clock gates, because a single flop driving every gate enable misses
+  // setup across the die. The core reset takes effect three edges after the
+  // port changes, the APB reset two.
+  assign core_reset = ~core_reset_released;
+  assign apb_reset  = ~apb_reset_released;
 
   assign scan_out = '0;
 
@@ -172,7 +175,7 @@ module yatton_idct
 
   coef_input u_coef_input (
     .clk             (core_clk),
-    .reset           (reset),
+    .core_reset      (core_reset),
     .coef_valid      (coef_valid),
     .coef_ready      (coef_ready),
     .coef_data       (coef_data),
@@ -199,7 +202,7 @@ module yatton_idct
 
   dequantizer u_dequantizer (
     .clk               (core_clk),
-    .reset             (reset),
+    .core_reset        (core_reset),
     .scan_en           (scan_en),
     .token_valid       (token_valid),
     .token_kind        (token_kind),
@@ -221,17 +224,17 @@ module yatton_idct
   );
 
   chroma_from_luma u_chroma_from_luma (
-    .clk       (core_clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .dq_valid  (dq_valid),
-    .dq_kind   (dq_kind),
-    .dq_block  (dq_block),
-    .dq_pair   (dq_pair),
-    .cfl_valid (cfl_valid),
-    .cfl_kind  (cfl_kind),
-    .cfl_block (cfl_block),
-    .cfl_pair  (cfl_pair)
+    .clk        (core_clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .dq_valid   (dq_valid),
+    .dq_kind    (dq_kind),
+    .dq_block   (dq_block),
+    .dq_pair    (dq_pair),
+    .cfl_valid  (cfl_valid),
+    .cfl_kind   (cfl_kind),
+    .cfl_block  (cfl_block),
+    .cfl_pair   (cfl_pair)
   );
 
   // ---------------------------------------------------------------------------
@@ -240,7 +243,7 @@ module yatton_idct
 
   transpose_store u_transpose_store (
     .clk                     (core_clk),
-    .reset                   (reset),
+    .core_reset              (core_reset),
     .scan_en                 (scan_en),
     .cfl_valid               (cfl_valid),
     .cfl_kind                (cfl_kind),
@@ -278,7 +281,7 @@ module yatton_idct
 
   block_scheduler u_block_scheduler (
     .clk                     (core_clk),
-    .reset                   (reset),
+    .core_reset              (core_reset),
     .half_free               (half_free),
     .pixel_half_free         (pixel_half_free),
     .pixel_open              (pixel_open),
@@ -315,7 +318,7 @@ module yatton_idct
 
   butterfly_unit u_butterfly_unit (
     .clk                    (core_clk),
-    .reset                  (reset),
+    .core_reset             (core_reset),
     .scan_en                (scan_en),
     .group_valid            (group_valid),
     .group                  (group),
@@ -345,7 +348,7 @@ module yatton_idct
 
   pixel_store u_pixel_store (
     .clk                 (core_clk),
-    .reset               (reset),
+    .core_reset          (core_reset),
     .scan_en             (scan_en),
     .pixel_write_valid   (pixel_write_valid),
     .pixel_write_macro   (pixel_write_macro),
@@ -360,7 +363,7 @@ module yatton_idct
 
   xyb_converter u_xyb_converter (
     .clk                    (core_clk),
-    .reset                  (reset),
+    .core_reset             (core_reset),
     .scan_en                (scan_en),
     .converter_job_valid    (converter_job_valid),
     .converter_job          (converter_job),
@@ -404,7 +407,7 @@ module yatton_idct
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .clk               (core_clk),
-    .reset             (reset),
+    .core_reset        (core_reset),
     .scan_en           (scan_en),
     .commit_pending    (commit_pending),
     .commit_take       (commit_take),

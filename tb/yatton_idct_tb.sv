@@ -719,23 +719,24 @@ module yatton_idct_tb;
   // Reset rules at the streams (C1, P1)
   // ---------------------------------------------------------------------------
 
-  // The reset passes a two-flop synchronizer, so the outputs fall at the
-  // third edge after the port falls and are judged from the fourth edge on,
-  // and stay low for three edges after the port rises. A pulse of one or two
-  // edges is judged from the fourth edge after its fall, so reset_edges keeps
-  // its count until three edges after the rise.
+  // The reset passes a two-flop synchronizer and then each unit's own copy,
+  // so the outputs fall at the fourth edge after the port falls and are
+  // judged from the fifth edge on, and stay low for four edges after the
+  // port rises. A pulse of one to three edges is judged from the fifth edge
+  // after its fall, so reset_edges keeps its count until four edges after
+  // the rise.
   always @(posedge core_clk) begin : reset_rules
     if (!core_rst_n) begin
       reset_edges++;
       release_edges = 0;
-      if (reset_edges >= 4 && (coef_ready || pix_valid))
+      if (reset_edges >= 5 && (coef_ready || pix_valid))
         fail($sformatf("coef_ready %0b pix_valid %0b during core reset", coef_ready, pix_valid));
     end else begin
       if (release_edges < 1_000) release_edges++;
-      if (release_edges <= 3 && reset_edges + release_edges >= 4 && (coef_ready || pix_valid))
+      if (release_edges <= 4 && reset_edges + release_edges >= 5 && (coef_ready || pix_valid))
         fail($sformatf("coef_ready %0b pix_valid %0b at edge %0d after core reset", coef_ready, pix_valid,
                        release_edges));
-      if (release_edges > 3) reset_edges = 0;
+      if (release_edges > 4) reset_edges = 0;
     end
   end
 

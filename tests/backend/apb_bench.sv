@@ -71,7 +71,7 @@ module apb_bench;
     .apb_pready        (apb_pready),
     .apb_pslverr       (apb_pslverr),
     .clk               (clk),
-    .reset             (reset),
+    .core_reset        (reset),
     .scan_en           (1'b0),
     .commit_pending    (commit_pending),
     .commit_take       (commit_take),

@@ -70,7 +70,7 @@ module converter_bench;
 
   xyb_converter u_dut (
     .clk                    (clk),
-    .reset                  (reset),
+    .core_reset             (reset),
     .scan_en                (1'b0),
     .converter_job_valid    (converter_job_valid),
     .converter_job          (converter_job),
@@ -112,6 +112,7 @@ module converter_bench;
   int   blue_target [2];
   logic reset_done;
   int   reset_cycles;
+  logic reset_seen;
   logic after_reset;
   logic stalled_valid;
   logic [48:0] stalled_word;
@@ -213,7 +214,8 @@ module converter_bench;
     end
     first_out_cycle = 0;
     cycle = 0; errors = 0; presented = 0; accepted = 0; done_count = 0; out_index = 0;
-    running = -1; presenting = 1'b0; reset_done = 1'b0; reset_cycles = 0; after_reset = 1'b0;
+    running = -1; presenting = 1'b0; reset_done = 1'b0; reset_cycles = 0; reset_seen = 1'b0;
+    after_reset = 1'b0;
     stalled_valid = 1'b0; stalled_word = '0; grants = 0; stall_cycles = 0;
     repeat (4) @(posedge clk);
     reset <= 1'b0;
@@ -222,13 +224,15 @@ module converter_bench;
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    // The reset is synchronous, so pix_valid must be low from the cycle after
-    // the first reset cycle to the first cycle after the reset.
+    // The reset is synchronous and the converter registers it once more, so
+    // pix_valid must be low from the second cycle after the first reset cycle
+    // to the second cycle after the reset.
     if (after_reset && pix_valid) begin
       $display("ERROR cycle %0d: pix_valid high in or just after reset", cycle);
       errors <= errors + 1;
     end
-    after_reset <= reset;
+    reset_seen  <= reset;
+    after_reset <= reset_seen;
 
     if (!reset) begin
       // output and its hold rule

@@ -20,7 +20,7 @@ module pixel_bench;
 
   pixel_store u_dut (
     .clk                 (clk),
-    .reset               (reset),
+    .core_reset          (reset),
     .scan_en             (1'b0),
     .pixel_write_valid   (pixel_write_valid),
     .pixel_write_macro   (pixel_write_macro),

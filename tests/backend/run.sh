@@ -16,17 +16,17 @@ flags="--binary --timing --x-assign unique --x-initial unique --timescale 1ps/1p
 case $bench in
   converter)
     python3 "$root/tests/backend/converter_vectors.py" "$build/vectors" "$@"
-    files="$rtl/yatton_idct_pkg.sv $rtl/clock_gate.sv $rtl/xyb_converter.sv $root/tests/backend/converter_bench.sv"
+    files="$rtl/yatton_idct_pkg.sv $rtl/clock_gate.sv $rtl/reset_copy.sv $rtl/xyb_converter.sv $root/tests/backend/converter_bench.sv"
     top=converter_bench
     args=+vectors=$build/vectors
     ;;
   apb)
-    files="$rtl/yatton_idct_pkg.sv $rtl/clock_gate.sv $rtl/synchronizer.sv $rtl/apb_registers.sv $root/tests/backend/apb_bench.sv"
+    files="$rtl/yatton_idct_pkg.sv $rtl/clock_gate.sv $rtl/reset_copy.sv $rtl/synchronizer.sv $rtl/apb_registers.sv $root/tests/backend/apb_bench.sv"
     top=apb_bench
     args="$*"
     ;;
   pixel)
-    files="$rtl/clock_gate.sv $rtl/sram_256x128.sv $rtl/pixel_store.sv $root/tests/backend/pixel_bench.sv"
+    files="$rtl/clock_gate.sv $rtl/reset_copy.sv $rtl/sram_256x128.sv $rtl/pixel_store.sv $root/tests/backend/pixel_bench.sv"
     top=pixel_bench
     args="$*"
     ;;

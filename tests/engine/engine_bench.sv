@@ -74,9 +74,9 @@ module engine_bench;
   logic [7:0]       pixel_write_address;
   logic [127:0]     pixel_write_data;
 
-  transpose_store u_transpose_store (.scan_en(1'b0), .*);
-  block_scheduler u_block_scheduler (.*);
-  butterfly_unit  u_butterfly_unit  (.scan_en(1'b0), .*);
+  transpose_store u_transpose_store (.scan_en(1'b0), .core_reset(reset), .*);
+  block_scheduler u_block_scheduler (.core_reset(reset), .*);
+  butterfly_unit  u_butterfly_unit  (.scan_en(1'b0), .core_reset(reset), .*);
 
   // ===========================================================================
   // Pixel store model
@@ -347,6 +347,8 @@ module engine_bench;
     expected_blocks = 0;
     repeat (3) @(negedge clk);
     reset = 1'b0;
+    // Each unit registers the reset again, so it leaves reset one edge later.
+    @(negedge clk);
     first_cycle = cycles;
     while ($fscanf(file, "%d %h", command, payload) == 2) begin
       if (command == 9) begin

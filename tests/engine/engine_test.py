@@ -32,6 +32,7 @@ SOURCES = [
     "rtl/butterfly_constants_pkg.sv",
     "rtl/engine_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/reset_copy.sv",
     "rtl/sram_256x128.sv",
     "tb/models/ICGx1_ASAP7_75t_R.sv",
     "tb/models/fakeram_256x128.sv",

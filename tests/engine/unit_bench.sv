@@ -36,7 +36,7 @@ module unit_bench;
   logic [127:0]     pixel_write_data;
   logic             unit_idle;
 
-  butterfly_unit u_butterfly_unit (.scan_en(1'b0), .*);
+  butterfly_unit u_butterfly_unit (.scan_en(1'b0), .core_reset(reset), .*);
 
   // ---------------------------------------------------------------------------
   // Transpose store model: stores first, loads granted at random

@@ -28,6 +28,7 @@ SOURCES = [
     "rtl/butterfly_constants_pkg.sv",
     "rtl/engine_pkg.sv",
     "rtl/clock_gate.sv",
+    "rtl/reset_copy.sv",
     "tb/models/ICGx1_ASAP7_75t_R.sv",
     "rtl/carry_save_multiplier.sv",
     "rtl/butterfly_lane.sv",

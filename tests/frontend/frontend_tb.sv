@@ -58,10 +58,10 @@ module frontend_tb;
   block_t       cfl_block;
   sample_pair_t cfl_pair;
 
-  coef_input u_coef_input (.*);
+  coef_input u_coef_input (.core_reset(reset), .*);
 
   dequantizer u_dequantizer (
-    .clk, .reset, .scan_en (1'b0),
+    .clk, .core_reset (reset), .scan_en (1'b0),
     .token_valid, .token_kind, .token_block, .token_pair,
     .dq_valid, .dq_kind, .dq_block, .dq_pair,
     .weight_request, .weight_write, .weight_macro, .weight_word, .weight_write_data,
@@ -69,7 +69,7 @@ module frontend_tb;
   );
 
   chroma_from_luma u_chroma_from_luma (
-    .clk, .reset, .scan_en (1'b0),
+    .clk, .core_reset (reset), .scan_en (1'b0),
     .dq_valid, .dq_kind, .dq_block, .dq_pair,
     .cfl_valid, .cfl_kind, .cfl_block, .cfl_pair
   );
@@ -165,17 +165,20 @@ module frontend_tb;
 
   // reset and weight_busy change only at falling edges, so the rising edge
   // samples them as the design does
-  logic reset_seen = 1'b1;
-  logic busy_seen = 1'b0;
+  logic reset_seen   = 1'b0;
+  logic reset_copied = 1'b0;
+  logic busy_seen    = 1'b0;
 
   always @(posedge clk) begin
-    reset_seen <= reset;
-    busy_seen  <= weight_busy;
+    reset_seen   <= reset;
+    reset_copied <= reset_seen;
+    busy_seen    <= weight_busy;
   end
 
-  // a cycle that follows a rising edge in reset is in reset or the first after it
+  // Each unit registers the reset once more, so a cycle that follows two
+  // rising edges in reset is in reset or the first after it.
   always @(negedge clk) begin
-    if (reset_seen && coef_ready) begin
+    if (reset_copied && coef_ready) begin
       fail("coef_ready high in reset or in the first cycle after it");
     end
     if (weight_busy && busy_seen && coef_ready) begin

@@ -7,7 +7,7 @@
 set -e
 out=build/frontend/bench
 mkdir -p $out
-rtl="rtl/yatton_idct_pkg.sv rtl/weight_map_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv
+rtl="rtl/yatton_idct_pkg.sv rtl/weight_map_pkg.sv rtl/clock_gate.sv rtl/reset_copy.sv rtl/sram_256x128.sv
      rtl/sram_2048x39.sv rtl/carry_save_multiplier.sv rtl/coef_input.sv rtl/dequantizer.sv
      rtl/chroma_from_luma.sv"
 models="tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_2048x39.sv"
