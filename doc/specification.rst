@@ -796,9 +796,9 @@ In ``func`` both clocks run at their periods and ``scan_en`` is low. In
 
 Scan is full scan. Chains 0 to 15 hold the ``core_clk`` flops, balanced in
 length, and chain 16 holds the ``apb_pclk`` flops. Synchronizer stages are
-not scanned, while the units' core reset copies are. Clock gates sit behind ``clock_gate`` wrappers at each lane,
-each store's port registers and each unit, and ``scan_en`` drives their test
-enable. In layout every gate that drives more than 32 registers is cloned,
+not scanned, while the units' core reset copies are. Clock gates sit behind
+``clock_gate`` wrappers at each lane, each store's port registers and each
+unit, and ``scan_en`` drives their test enable. In layout every gate that drives more than 32 registers is cloned,
 one copy for each cluster of at most 32 of them, so that the clock tree
 sees gated branches of even depth.
 

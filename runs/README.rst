@@ -47,6 +47,8 @@ Cell area excludes the 19 macros (40,563 um2).
         stack channel                 tree
    12   08's RTL, clones, east        global route    -218.3   -12.7         -10.7     0         --     209,739     30,906
         stack by the pixel store
+   13   12 with a registered core     global route    -52.3    -8.5          -5.2      0         --     210,566     31,068
+        reset in every unit
    ===  ============================  ==============  =======  ============  ========  ========  =====  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
@@ -73,6 +75,12 @@ and a 30 um channel (11_transpose_channel.rst). Run 12 puts the east
 transpose stack back to back with the pixel store, so that the lanes sit in
 the crossbar channel (commit ``0383527``, 12_crossbar_channel.rst); it
 reached global routing with no overflow after six extra passes.
+
+Run 13 takes the RTL of commit ``05d504c``, in which every unit registers
+its own copy of the core reset, through run 12's flow (commit ``ed353a6``,
+see 13_unit_reset.rst). The reset paths left the critical list: setup is
+-21.2 ps after repair and -52.3 ps at global routing. Its cell count and
+area after repair were not read before this table was written.
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
 run 04's placed database through the clock tree, scan stitching, hold repair

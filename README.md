@@ -12,10 +12,10 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 ![Layout](runs/layout_placed.png)
 
 The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check, and places at a worst setup slack of -11.0 ps. Run
-12 (commit 0383527) takes it through the clock tree, scan stitching, repair
-and global routing with no overflow; its detailed routing, the GDS and the
-complete sign-off run are the open steps (see Status and signoff/pending).
+bars and the mutant check. Run 13 (commit 05d504c) takes it through the
+clock tree, scan stitching, repair and global routing with no overflow, at
+-52.3 ps of setup; its detailed routing, the GDS and the complete sign-off
+run are the open steps (see Status and signoff/pending).
 
 ## Targets and results
 
@@ -27,18 +27,18 @@ crosses a macro is an estimate as well.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -11.0 ps, TNS -0.08 ns after placement; -257.6 ps, -4.2 ns after the tree and repair; -218.3 ps, -12.7 ns at global routing (estimates) | run 12, commit 0383527 |
-| Hold at FF | slack >= 0 | +2.4 ps after repair; -10.7 ps, TNS -0.03 ns at global routing (estimates) | run 12 |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -21.2 ps, TNS -0.18 ns after the tree and repair; -52.3 ps, -8.5 ns at global routing (estimates) | run 13, commit 05d504c |
+| Hold at FF | slack >= 0 | +4.1 ps after repair; -5.2 ps, TNS -0.02 ns at global routing (estimates) | run 13 |
 | Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
-| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 194,839 after synthesis with buffers and ties, 209,739 after repair | runs 08 and 12 |
-| SLVT share | <= 25% of cells | 0.7% after repair | run 12 |
-| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; M7 carries 4.2% of the global routes | flow/derive_platform.py, flow/checks, run 12 |
-| Global routing | no overflow | 0, after 6 extra passes | run 12 |
-| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 469.2 to 600.5 ps, skew 131.4 ps at the registers; 19 of 19 macros 21.7 to 55.5 ps ahead of their registers | run 12 after repair, flow/checks/check_clock_tree.py |
-| Testbench | every run passes, under 40 s together | 5 of 5 pass; 148 s together (177 s on a loaded machine) | `signoff run --only bench`, commits 15ffda5, 0ccdd0c and e155125 |
-| Coverage | 90% of lines and branches | 99.86% lines, 99.74% branches | `signoff run --only coverage`, commit e155125 |
-| Mutants | bars of the sign-off command | PASS, 29 of 30 and 18 of 20 caught; the 3 survivors are argued unobservable in tb/README.rst | `signoff run --only mutants`, commit e155125 |
+| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 194,005 after synthesis with buffers and ties, 210,566 after repair | run 13 |
+| SLVT share | <= 25% of cells | 0.7% after repair (run 12); not read for run 13 | run 12 |
+| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; grid 14.0% of M6 and 12.4% of M7 tracks; M7 carries 3.4% of the global routes | flow/derive_platform.py, flow/checks, run 13 |
+| Global routing | no overflow | 0, after 4 extra passes | run 13 |
+| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 494.3 to 687.4 ps, skew 193.1 ps at the registers; 19 of 19 macros 29.0 to 45.6 ps ahead of their registers | run 13 after repair, flow/checks/check_clock_tree.py |
+| Testbench | every run passes, under 40 s together | 9 of 9 bench items pass; 185 s together on a machine running the flow | `signoff run --only lock,design,bench`, commit 05d504c |
+| Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.74% branches at commit e155125) | `signoff run --only coverage`, commit 05d504c |
+| Mutants | bars of the sign-off command | PASS, 2 of 2 items; the survivors are argued unobservable in tb/README.rst | `signoff run --only mutants`, commit 05d504c |
 | Gate-level simulation | every bench run on both netlists, four starts each | synthesized netlist: 20 of 20 runs pass; final netlist: not yet run | `signoff run --only gatesim`, commit 9142d3c |
 | Sign-off | SIGNOFF PASS | not reached | runs/README.rst |
 
@@ -104,14 +104,16 @@ store, so the lanes sit in the crossbar channel between the stacks (run
 12). Clock gates that drive more than 32 registers are cloned before the
 tree is built, which halved the skew at the registers (runs 10 and 11).
 
-Run 12 reached global routing with no overflow, -218.3 ps of setup at the
-slow corner and -10.7 ps of hold at the fast corner. Its worst setup path
-runs from the synchronized core reset to the enables of the clock gates,
-which sit about 170 ps earlier in the tree than the reset register. The
-clock tree still has 131.4 ps of skew and about 550 ps of insertion against
-the project limits of 60 ps and 350 ps. Its detailed routing was running
-when this page was written, so no routed database, GDS or whole sign-off
-run exists yet.
+Run 12 reached global routing with no overflow at -218.3 ps of setup; its
+worst paths ran from the one synchronized core reset flop to the enables of
+about 1,800 clock gates. A third RTL change after the freeze follows from
+that report: every unit registers its own copy of the core reset (commit
+05d504c, run 13), which passes the bench, coverage and mutants. Run 13
+reached global routing with no overflow, -52.3 ps of setup at the slow
+corner and -5.2 ps of hold at the fast corner. The clock tree has 193.1 ps
+of skew and up to 687.4 ps of insertion against the project limits of 60 ps
+and 350 ps. Its detailed routing was running when this page was written, so
+no routed database, GDS or whole sign-off run exists yet.
 
 The detailed router needs one workaround. With M8 and M9 removed, the Pad
 layer sits right above M7 with no cut layer between, and the router's track
