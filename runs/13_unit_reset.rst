@@ -93,8 +93,27 @@ branches, and the branch means still spread over 172 ps.
 ==================
 
 Detailed routing (first pass only, ``DRT_END_ITERATION=1``) started at
-15:17 on 14 threads and had reached 60% of the first pass with 35,338
-violations after 55 minutes when this record was written, in step with run
-12. Fill, the final views, the ECO round (run with ``ECO_REPAIR=0``), the
-GDS and the whole sign-off run follow it in the same pass; their results
-are not in this record.
+15:17 on 14 threads. Its progress, with run 12's for comparison:
+
+.. table:: First pass of the detailed router, runs 12 and 13
+
+   ============================  ==========  ==========  ==========  ==========
+   Workers done                  12          violations  13          violations
+   ============================  ==========  ==========  ==========  ==========
+   30%                           --          --          9:42        18,932
+   40%                           13:33       24,595      14:09       23,132
+   60%                           40:06       36,916      48:43       35,338
+   70%                           74:43       40,774      92:45       38,730
+   80%                           84:11       49,395      99:22       45,886
+   90%                           102:33      52,144      120:28      48,561
+   ============================  ==========  ==========  ==========  ==========
+
+Run 13 shared the machine with the coverage and mutant runs and the CI
+flow (one to two threads) while it routed. Its last tenth of the first pass
+had not ended after 174 minutes in all, when this record was last written,
+so fill, the final views, the ECO round (to run with ``ECO_REPAIR=0``), the
+GDS and the whole sign-off run were not reached in this run, and no
+sign-off run has read run 13. As in run 12, the first pass alone takes
+longer than two hours at 210,000 cells and ends with about 50,000
+violations, so the repair passes would take longer still; fewer cells (the
+size bar is 150,000) remain the next step for routing.
