@@ -106,14 +106,20 @@ Detailed routing (first pass only, ``DRT_END_ITERATION=1``) started at
    70%                           74:43       40,774      92:45       38,730
    80%                           84:11       49,395      99:22       45,886
    90%                           102:33      52,144      120:28      48,561
+   100%                          --          --          174:53      54,068
    ============================  ==========  ==========  ==========  ==========
 
 Run 13 shared the machine with the coverage and mutant runs and the CI
-flow (one to two threads) while it routed. Its last tenth of the first pass
-had not ended after 174 minutes in all, when this record was last written,
-so fill, the final views, the ECO round (to run with ``ECO_REPAIR=0``), the
-GDS and the whole sign-off run were not reached in this run, and no
-sign-off run has read run 13. As in run 12, the first pass alone takes
-longer than two hours at 210,000 cells and ends with about 50,000
-violations, so the repair passes would take longer still; fewer cells (the
-size bar is 150,000) remain the next step for routing.
+flow (one to two threads) while it routed. The first pass ended after 175
+minutes with 71,145 violations (``DRT-0199``, 54,068 at the last worker
+report). The router then started its first optimization iteration: the
+flow passes ``DRT_END_ITERATION=1`` to ``-droute_end_iter``, which counts
+the first pass as iteration 0, so the setting runs two iterations, not the
+first pass alone as its comment in ``flow/backend.mk`` says. The value 0
+was not tried. The session ended during that second iteration, so fill,
+the final views, the ECO round (to run with ``ECO_REPAIR=0``), the GDS and
+the whole sign-off run were not reached in this run, and no sign-off run
+has read run 13. As in run 12, the first pass alone takes close to three
+hours at 210,000 cells and ends with over 50,000 violations, so the repair
+passes would take longer still; fewer cells (the size bar is 150,000)
+remain the next step for routing.
