@@ -181,34 +181,62 @@ module yatton_idct_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  real core_high = 0.471;
-  real core_low  = 0.472;
+  real core_high   = 0.471;
+  real core_low    = 0.472;
+  real apb_period  = 10.0;
+  real apb_half    = 5.0;
+  bit  core_on_apb = 1'b0;
 
-  initial begin : core_clock
-    int period_ps;
+  function automatic longint picoseconds(input real ns);
+    return longint'($rtoi(ns * 1000.0 + 0.5));
+  endfunction
+
+  // One process drives both clocks, so that edges of the two at the same
+  // time cost one evaluation. The APB clock starts at a phase that no core
+  // edge shares. While core_on_apb is set, the core clock runs at the APB
+  // period and rises at the falling edge of apb_pclk. Every core edge of a
+  // weight load then falls on an APB edge, and a load takes a fifth of the
+  // simulation steps that it takes at the core period.
+  initial begin : clocks
+    int     period_ps;
+    longint now, core_edge, apb_edge, target;
+    bit     falling;
+
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.943;
     period_ps = $rtoi(core_period * 1000.0 + 0.5);
     core_high = real'(period_ps / 2) / 1000.0;
     core_low  = real'(period_ps - period_ps / 2) / 1000.0;
-    forever begin
-      #(core_low)  core_clk = 1'b1;
-      #(core_high) core_clk = 1'b0;
-    end
-  end
-
-  real apb_period = 10.0;
-  real apb_half    = 5.0;
-
-  // The APB clock starts at a phase that no core edge shares.
-  initial begin : apb_clock
-    int period_ps;
     if (!$value$plusargs("apb_period_ns=%f", apb_period)) apb_period = 10.0;
     period_ps = $rtoi(apb_period * 1000.0 + 0.5);
     apb_half  = real'(period_ps / 2) / 1000.0;
-    #3.217;
+
+    now       = 0;
+    core_edge = picoseconds(core_low);
+    apb_edge  = 3217 + picoseconds(apb_half);
     forever begin
-      #(apb_half) apb_pclk = 1'b1;
-      #(apb_half) apb_pclk = 1'b0;
+      target = (core_edge < apb_edge) ? core_edge : apb_edge;
+      #(real'(target - now) / 1000.0);
+      now = target;
+
+      if (apb_edge == now) begin
+        apb_pclk = !apb_pclk;
+        apb_edge = now + picoseconds(apb_half);
+      end
+
+      if (core_edge == now) begin
+        core_clk  = !core_clk;
+        core_edge = now + picoseconds(core_clk ? core_high : core_low);
+        if (core_on_apb) begin
+          // next APB edge of the opposite sense, after at least the usual phase
+          target  = apb_edge;
+          falling = apb_pclk;
+          while (target < core_edge || falling == core_clk) begin
+            target  = target + picoseconds(apb_half);
+            falling = !falling;
+          end
+          core_edge = target;
+        end
+      end
     end
   end
 
@@ -1043,8 +1071,11 @@ module yatton_idct_tb;
       first = load_ops;
     end
 
+    // opening weight load with the core clock on the APB edges
+    core_on_apb = first < load_ops;
     for (int index = first; index < op_count; index++) begin
       {trigger, code, address, data} = case_ops[index];
+      if (index == load_ops) core_on_apb = 1'b0;
       apb_gate = int'(trigger);
       while (beats_accepted < int'(trigger)) @(posedge core_clk);
       what = $sformatf("%s/apb.hex op %0d", case_name, index);
@@ -1063,8 +1094,9 @@ module yatton_idct_tb;
         default:        while (pixels_received < int'(data)) @(posedge core_clk);
       endcase
     end
-    apb_burst = 1'b0;
-    apb_gate  = NO_LIMIT;
+    core_on_apb = 1'b0;
+    apb_burst   = 1'b0;
+    apb_gate    = NO_LIMIT;
   endtask
 
   function automatic int first_trigger();
