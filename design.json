@@ -61,9 +61,6 @@
     "seconds": 200,
     "plusargs": [
       "+test=registers",
-      "+test=core_reset",
-      "+test=errors",
-      "+test=strategies,stalls,backpressure,stalls,apb_reset,frames",
       "+test=workload"
     ]
   },

@@ -1708,9 +1708,10 @@ module yatton_idct_tb;
     bit          error;
     int          key;
 
+    // The resets ride on a second pass of random gaps on both streams.
     load_case("stalls");
-    ready_mode = READY_HIGH;
-    coef_mode  = COEF_FULL;
+    ready_mode = READY_RANDOM;
+    coef_mode  = COEF_GAPS;
     restart_sink(pixel_count);
     start_stream(1'b0, NO_LIMIT, first_trigger());
     run_program();
@@ -1786,6 +1787,11 @@ module yatton_idct_tb;
   // Main sequence
   // ---------------------------------------------------------------------------
 
+  // Every test that needs weights follows the workload in its run, so that
+  // the 33 tables go over APB once. Frames comes last because its commits
+  // leave other settings in both copies.
+  localparam string WORKLOAD_RUN = "workload,strategies,stalls,backpressure,apb_reset,errors,core_reset,frames";
+
   // A run can chain tests, as in +test=strategies,frames. They share one
   // tile without a reset between them. The driver of a finished stream
   // still reads the beat array, so it is stopped before the next case is
@@ -1824,6 +1830,7 @@ module yatton_idct_tb;
     int    start;
 
     void'($value$plusargs("test=%s", test_list));
+    if (test_list == "workload") test_list = WORKLOAD_RUN;
     start = 0;
     for (int index = 0; index <= test_list.len(); index++) begin
       if (index == test_list.len() || test_list[index] == ",") begin
