@@ -162,4 +162,17 @@ and 06c_routing.rst for the last three).
    .ci/run on a clean clone, empty HOME                every step passed in 20 minutes 21 s: bench 114 s,
                                                        coverage 141 s, mutants 961 s at ``-j 8``, the CI flow
                                                        and ``signoff run --early`` (commit ``ef51c6b``)
+   ``signoff run --only bench``                        PASS, 9 of 9 items; the five runs took 158 s in all on
+                                                       the shared machine (workload 74.3 s, strategies chain
+                                                       74.4 s; commit ``e12590b``, before the bench changes)
+   ``signoff run --only lock,design,bench``            PASS, 3 checks; the two bench runs took 39.5 s in all
+                                                       (workload 37.9 s, registers 1.6 s; commit ``836e67a``)
+   ``signoff run --only coverage``                     PASS, 8 of 8 items; lines 99.86%, branches 99.87%
+                                                       (commit ``836e67a``)
+   ``signoff run --only mutants``                      PASS, 2 of 2 items; 30 of 30 caught, 19 of 20 in
+                                                       control logic, survivor 102 (W4's read-pending flag),
+                                                       1,224 s at ``-j 3`` (commit ``836e67a``)
+   ``signoff run --only bench``                        PASS, 6 of 6 items; the two runs took 44.2 s in all
+                                                       (workload 41.5 s, registers 2.7 s; commit ``836e67a``,
+                                                       an hour after the run above)
    ==================================================  ======================================================

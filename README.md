@@ -43,9 +43,9 @@ crosses a macro is an estimate as well.
 | Global routing | no overflow | 0, after 4 extra passes | run 13 |
 | Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 494.3 to 687.4 ps, skew 193.1 ps at the registers; 19 of 19 macros 29.0 to 45.6 ps ahead of their registers | run 13 after repair, flow/checks/check_clock_tree.py |
 | Clock tree, gate span trial | as above | insertion 449.1 to 588.3 ps, skew 139.3 ps before repair | run 14's placement, commit 3a4ba9f with `CTS_GATE_SPAN_UM=40` (not the flow's default) |
-| Testbench | every run passes, under 40 s together | 9 of 9 bench items pass; the five runs take 144 s together (workload 53.1 s and strategies 49.6 s run alone) | `signoff run --only lock,design,bench`, commit c8981b8 |
-| Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.74% branches at commit e155125) | `signoff run --only coverage`, commit 05d504c |
-| Mutants | bars of the sign-off command | PASS, 2 of 2 items; the survivors are argued unobservable in tb/README.rst | `signoff run --only mutants`, commit 05d504c |
+| Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs take 39.5 s and 44.2 s together in two bench checks (workload 37.9 s and 41.5 s), and the workload run alone took 37 s to 54 s with the machine's load | `signoff run --only lock,design,bench`, commit 836e67a |
+| Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
+| Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
 | Gate-level simulation | every bench run on both netlists, four starts each | synthesized netlist of the RTL of commit 05d504c: 20 of 20 runs pass; final netlist: none yet | `signoff run --only gatesim`, commit 9b142b1 |
 | Sign-off | SIGNOFF PASS | not reached | runs/README.rst |
 
@@ -153,6 +153,9 @@ about 80 ps. Splitting every gate whose registers spread over more than
 it through repair and routing.
 
 Every open item stands in signoff/pending with its figure. The bench's run
-time (144 s against 40 s) is a row of its own there, because the sign-off
-command's bench check does not judge it. Two runs load all 33 weight tables
-over APB at 10 ns, which is 85% of the workload run's simulated time.
+time (39.5 s and 44.2 s in two checks of commit 836e67a, against 40 s) is a
+row of its own there, because the sign-off command's bench check does not
+judge it. The workload run now loads all 33 weight tables once, with
+`core_clk` on the APB edges, and every test that needs weights follows the
+sustained mix in that run. The bar is met only while the shared machine is
+lightly loaded.
