@@ -18,41 +18,44 @@ Cell area excludes the 19 macros (40,563 um2).
 
 .. table:: Runs
 
-   ===  ============================  ==============  ========  ============  ========  ========  =====  ==========  ===========
-   Run  Design                        Stage reached   WNS ps    TNS ns        Hold ps   Overflow  DRC    Cells       Area um2
-   ===  ============================  ==============  ========  ============  ========  ========  =====  ==========  ===========
-   01   stand-in top                  placement       -273.7    -36.5         +20.6     --        --     43,005      4,312
-   02   full RTL, first mapping       placement       -469.9    -2,790.7      +30.5     --        --     218,686     28,633
-   03   full RTL, restructuring map,  placement       -709.7    -1,458.6      +30.7     --        --     224,499     29,833
+   ===  ============================  ==============  ========  ============  ========  ========  ======  ==========  ===========
+   Run  Design                        Stage reached   WNS ps    TNS ns        Hold ps   Overflow  DRC     Cells       Area um2
+   ===  ============================  ==============  ========  ============  ========  ========  ======  ==========  ===========
+   01   stand-in top                  placement       -273.7    -36.5         +20.6     --        --      43,005      4,312
+   02   full RTL, first mapping       placement       -469.9    -2,790.7      +30.5     --        --      218,686     28,633
+   03   full RTL, restructuring map,  placement       -709.7    -1,458.6      +30.7     --        --      224,499     29,833
         SLVT offered
-   04   full RTL, restructuring map,  placement       -479.7    -2,733.7      +30.6     --        --     224,297     29,619
+   04   full RTL, restructuring map,  placement       -479.7    -2,733.7      +30.6     --        --      224,297     29,619
         LVT and RVT only
-   05   run 04 through the tree,      global route    -596.4    -3,890.3      -45.8     0         --     231,172     32,170
+   05   run 04 through the tree,      global route    -596.4    -3,890.3      -45.8     0         --      231,172     32,170
         hold repair only
-   06a  frozen RTL, outline of 04     placement       -146.2    -14.4         +30.5     --        --     217,687     29,045
-   06b  frozen RTL, frozen outline    global route    -129.5    -38.4         -41.6     0         --     224,784     31,641
-   06c  06b, M2 and M3 derated        global route    -202.1    -45.9         -30.1     0         --     224,784     31,641
+   06a  frozen RTL, outline of 04     placement       -146.2    -14.4         +30.5     --        --      217,687     29,045
+   06b  frozen RTL, frozen outline    global route    -129.5    -38.4         -41.6     0         --      224,784     31,641
+   06c  06b, M2 and M3 derated        global route    -202.1    -45.9         -30.1     0         --      224,784     31,641
         harder in global routing
-   07a  pre-add and load selects      placement       -257.0    -14.6         +30.5     --        --     210,669     28,726
+   07a  pre-add and load selects      placement       -257.0    -14.6         +30.5     --        --      210,669     28,726
         registered, frozen outline
-   07b  07a with copy by write hit,   placement       -160.0    -7.1          +30.6     --        --     211,314     29,211
+   07b  07a with copy by write hit,   placement       -160.0    -7.1          +30.6     --        --      211,314     29,211
         index mask in a flop
-   08   read selects registered,      placement       -22.2     -0.1          +30.6     --        --     203,845     28,610
+   08   read selects registered,      placement       -22.2     -0.1          +30.6     --        --      203,845     28,610
         channels without rows
-   09   07b's RTL, weight pin         global route    -1,769.9  -1,894.0      -608.8    0         --     219,355     31,778
+   09   07b's RTL, weight pin         global route    -1,769.9  -1,894.0      -608.8    0         --      219,355     31,778
         channels without rows
-   10   09 with clock gate clones,    repair after    -235.2    -12.2         +2.9      3,848     --     215,681     31,655
+   10   09 with clock gate clones,    repair after    -235.2    -12.2         +2.9      3,848     --      215,681     31,655
         10 um stack channel           tree
-   11   08's RTL, clones, 30 um       repair after    -178.2    -3.3          +9.2      3,133     --     210,750     31,033
+   11   08's RTL, clones, 30 um       repair after    -178.2    -3.3          +9.2      3,133     --      210,750     31,033
         stack channel                 tree
-   12   08's RTL, clones, east        global route    -218.3    -12.7         -10.7     0         --     209,739     30,906
+   12   08's RTL, clones, east        global route    -218.3    -12.7         -10.7     0         --      209,739     30,906
         stack by the pixel store
-   13   12 with a registered core     global route    -52.3     -8.5          -5.2      0         --     210,566     31,068
+   13   12 with a registered core     global route    -52.3     -8.5          -5.2      0         --      210,566     31,068
         reset in every unit
-   14   13, router's first pass       detailed route  -52.3     -8.5          -5.2      0         --     210,566     31,068
+   14   13, router's first pass       detailed route  -52.3     -8.5          -5.2      0         --      210,566     31,068
         alone                         (stopped at
                                       50%)
-   ===  ============================  ==============  ========  ============  ========  ========  =====  ==========  ===========
+   15   14's global routes, Pad       detailed route  -46.2     -2.1          -15.7     0         71,178  210,566     31,068
+        tracks on M7's pattern        (first pass),
+                                      GDS
+   ===  ============================  ==============  ========  ============  ========  ========  ======  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
 (commits ``cc26397`` to ``d6cf4bd``, see 07_preadd_select.rst); the
@@ -91,6 +94,13 @@ machine of that run the router took 2.1 times run 13's time to reach 40%
 of its workers, and it was stopped at 50% after 63 minutes with 23,132
 violations (14_router_time.rst). The same record lists the stand-in test
 of the post-route stages and the clock gate span trial.
+
+Run 15 takes run 14's global routes through the router's first pass with
+the Pad tracks on M7's pattern (commit ``e12590b``), then fill, the final
+views, the ECO stage (switched off) and the GDS (15_routed.rst). Its WNS,
+TNS and hold are the final stage's own report on the extracted routed
+wires, before any repair on the routed database, and its DRC column is the
+router's count after the first pass.
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
 run 04's placed database through the clock tree, scan stitching, hold repair

@@ -9,19 +9,21 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 19 SRAM macros, built on the ASAP7 kit with the top two metal layers removed
 (M1 to M7), for 1.06 GHz at the slow corner.
 
-![Layout](runs/layout_placed.png)
+![Layout](runs/layout_routed.png)
 
-Placed layout of run 14 (RTL of commit 05d504c, flow of commit c8981b8),
-drawn by `make picture` at 0.5 um per pixel: cells coloured by unit, the 19
-macros in grey, placement blockages in pink.
+Routed layout of run 15 (RTL of commit 05d504c, flow of commit e12590b),
+drawn from its GDS by flow/gds_image.py at 0.38 um per pixel: M2 to M7, with
+the power straps over the whole core. The memory macros have no layout in
+the kit and stand as black boxes. The placed layout of run 14 is
+runs/layout_placed.png.
 
 The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check. Run 13 (commit 05d504c) takes it through the
-clock tree, scan stitching, repair and global routing with no overflow, at
--52.3 ps of setup. Run 14 repeated it with the detailed router's first pass
-alone and was stopped at half of that pass after 63 minutes. Detailed
-routing, the GDS and the complete sign-off run are the open steps (see
-Status and signoff/pending).
+bars and the mutant check. Run 15 (RTL of commit 05d504c) is the first run
+to reach a routed database and a GDS: the detailed router's first pass
+alone took 3 h 58 min and left 71,178 violations, and the extracted timing
+reads -46.2 ps of setup at the slow corner and -15.7 ps of hold at the fast
+corner. The router's repair passes, the clock tree limits and a complete
+sign-off run are the open steps (see Status and signoff/pending).
 
 ## Targets and results
 
@@ -33,17 +35,18 @@ crosses a macro is an estimate as well.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -21.2 ps, TNS -0.18 ns after the tree and repair; -52.3 ps, -8.5 ns at global routing (estimates) | run 13, commit 05d504c |
-| Hold at FF | slack >= 0 | +4.1 ps after repair; -5.2 ps, TNS -0.02 ns at global routing (estimates) | run 13 |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -46.2 ps, TNS -2.14 ns on the routed wires (flow's extraction, before the router's repair passes); -21.2 ps after the tree and repair, -52.3 ps at global routing (estimates) | run 15 final stage; run 13, RTL of commit 05d504c |
+| Hold at FF | slack >= 0 | -15.7 ps, TNS -0.20 ns on the routed wires; +4.1 ps after repair, -5.2 ps at global routing (estimates) | run 15 final stage; run 13 |
 | Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
 | Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 178,020 by the sign-off count after synthesis (194,005 with buffers and ties), 210,566 after repair | run 14 (`signoff run --only size`, commit ef51c6b) and run 13 |
 | SLVT share | <= 25% of cells | 0.7% after repair (run 12); not read for run 13 | run 12 |
 | Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; grid 14.0% of M6 and 12.4% of M7 tracks; M7 carries 3.4% of the global routes | flow/derive_platform.py, flow/checks, run 13 |
 | Global routing | no overflow | 0, after 4 extra passes | run 13 |
+| Detailed routing | no violation | 71,178 after the first pass alone (3 h 58 min on 12 threads); repair passes not run | run 15, runs/15_routed.rst |
 | Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 494.3 to 687.4 ps, skew 193.1 ps at the registers; 19 of 19 macros 29.0 to 45.6 ps ahead of their registers | run 13 after repair, flow/checks/check_clock_tree.py |
 | Clock tree, gate span trial | as above | insertion 449.1 to 588.3 ps, skew 139.3 ps before repair | run 14's placement, commit 3a4ba9f with `CTS_GATE_SPAN_UM=40` (not the flow's default) |
-| Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs take 39.5 s and 44.2 s together in two bench checks (workload 37.9 s and 41.5 s), and the workload run alone took 37 s to 54 s with the machine's load | `signoff run --only lock,design,bench`, commit 836e67a |
+| Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs took 33.9 s together beside a one-thread extraction, and 39.5 s and 44.2 s beside the detailed router | `signoff run --only lock,design,bench`, commits a8104ec and 836e67a |
 | Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
 | Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
 | Gate-level simulation | every bench run on both netlists, four starts each | synthesized netlist of the RTL of commit 05d504c: 20 of 20 runs pass; final netlist: none yet | `signoff run --only gatesim`, commit 9b142b1 |
@@ -152,10 +155,21 @@ about 80 ps. Splitting every gate whose registers spread over more than
 139.3 ps; it is in the flow but off by default until a full run has taken
 it through repair and routing.
 
+Run 15 took run 14's global routes through the detailed router's first
+pass with the Pad tracks on M7's pattern (flow of commit e12590b). The pass
+took 3 h 58 min on 12 threads and left 71,178 violations, most of them
+end-of-line keepout and spacing on M2 to M4, densest in the crossbar
+channel and below the luma store row where the lanes and the input writer
+sit. Fill, the final views with extraction of the routed wires, the ECO
+stage (switched off) and the GDS then ran for the first time on a routed
+database (runs/15_routed.rst). On the extracted wires setup reads -46.2 ps
+at the slow corner and hold -15.7 ps at the fast corner, before any repair
+on the routed database.
+
 Every open item stands in signoff/pending with its figure. The bench's run
-time (39.5 s and 44.2 s in two checks of commit 836e67a, against 40 s) is a
-row of its own there, because the sign-off command's bench check does not
-judge it. The workload run now loads all 33 weight tables once, with
-`core_clk` on the APB edges, and every test that needs weights follows the
-sustained mix in that run. The bar is met only while the shared machine is
-lightly loaded.
+time is a row of its own there, because the sign-off command's bench check
+does not judge it: the two runs took 33.9 s together beside a one-thread
+job (commit a8104ec), but 39.5 s and 44.2 s beside the detailed router
+(commit 836e67a), against 40 s. The workload run loads all 33 weight tables
+once, with `core_clk` on the APB edges, and every test that needs weights
+follows the sustained mix in that run.
