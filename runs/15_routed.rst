@@ -89,3 +89,38 @@ enable of a luma port clock gate clone. The antenna check found no
 violation. The electrical report lists 102 pins over the 320 ps slew
 limit, the worst on the lanes' scan enable (398.3 ps at lane 3's select
 gate). 1,841 drivers have no extracted parasitics.
+
+4. Sign-off run
+===============
+
+``make signoff THREADS=6 SIGNOFF_JOBS=8 ECO_REPAIR=0 SIGNOFF_RECORD=--record``
+was started on the routed database. The checks below had reported when
+this record was written:
+
+.. table:: Checks reported by the sign-off run on run 15
+
+   ==========  =======  ==================================================
+   Check       Verdict  Finding
+   ==========  =======  ==================================================
+   lock        PASS     2 of 2 items
+   design      PASS     14 of 14 items
+   bench       PASS     6 of 6 items, 40 s for both runs
+   coverage    PASS     8 of 8 items
+   size        OPEN     178,020 cells against 150,000
+   equiv       FAIL     final netlist equivalent to the synthesized one
+                        (scan_en = 0); fails only on its stale pending row
+   antenna     FAIL     no violation; fails only on its stale pending row
+   structure   OPEN     18 unread inputs and 7 constant outputs not listed
+   crossings   OPEN     373 crossings with no entry
+   ==========  =======  ==================================================
+
+The unread inputs are ``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3]``
+and ``apb_pwdata[31:20]``, which the configuration port ignores because no
+writable field lies above bit 19. The constant outputs are the zero bits of
+``ID`` above bit 19 in ``apb_prdata``. Both are now listed under
+``[[allow]]``, and the crossings under ``[[crossing]]``: the two raw
+resets, the handshake's request, acknowledge and core reset state through
+their synchronizers, and the held address, data and read data qualified
+by them. A run of ``--only structure,crossings`` on a copy of the
+configuration with those entries passed
+every item but the stale pending rows, which are now removed.

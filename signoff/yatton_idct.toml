@@ -116,3 +116,44 @@ reason = "the pipeline clock ticks only when advance or reset is high, so one of
 module = "block_scheduler"
 text   = ["if (job_wide[entry]) begin"]
 reason = "a DCT64X64 holds both pixel halves until its converter job completes and every channel follows a header that takes a pixel half, so no channel opens while a wide job is live"
+
+# -----------------------------------------------------------------------------
+# Ports that the design leaves unread or constant
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pstrb[3]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "addresses are word aligned and apb_pprot is ignored; no writable field lies above bit 19, so the top data bits and byte strobe change nothing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[29]",
+          "apb_prdata[31]"]
+reason = "only ID has bits above 19, and these are its zero bits (0x5949_4354)"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+reason = "asserted asynchronously and released through the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_registers.apb_request", "u_apb_registers.core_acknowledge", "u_apb_registers.u_reset_copy.reset_out"]
+reason = "request and acknowledge of the configuration port handshake, and the core reset state for the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.hold_write", "u_apb_registers.hold_strobe", "u_apb_registers.hold_index", "u_apb_registers.hold_data"]
+reason = "held while a request is open; the core copies them when it first sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.core_read_data", "u_apb_registers.core_error"]
+reason = "held from acknowledge until the request falls; the APB side takes them on the synchronized acknowledge"

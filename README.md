@@ -67,7 +67,7 @@ at build time under `build/`.
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement |
 | `make gds` | clock tree, scan stitch, repair, routing, fill, final views, ECO and GDS |
 | `make signoff` | everything to GDS, then the project's own checks beside `signoff run` |
-| `make picture-routed` | runs/layout_routed.png, M2 to M7 of the GDS |
+| `make picture-routed` | runs/layout_routed.png, M2 to M7 of the GDS; give it the settings of the GDS run (such as `ECO_REPAIR=0`), or it rebuilds the ECO stage first |
 
 CI runs `.ci/run`, which calls `make test`.
 
