@@ -112,6 +112,10 @@ this record was written:
    antenna     FAIL     no violation; fails only on its stale pending row
    structure   OPEN     18 unread inputs and 7 constant outputs not listed
    crossings   OPEN     373 crossings with no entry
+   lvs         OPEN     2,306 shorts traced, VDD to VSS among them
+   gatesim     FAIL     every run passes on both netlists; fails only on
+                        its stale pending row
+   mutants     PASS     2 of 2 items
    ==========  =======  ==================================================
 
 The unread inputs are ``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3]``
@@ -122,5 +126,25 @@ writable field lies above bit 19. The constant outputs are the zero bits of
 resets, the handshake's request, acknowledge and core reset state through
 their synchronizers, and the held address, data and read data qualified
 by them. A run of ``--only structure,crossings`` on a copy of the
-configuration with those entries passed
-every item but the stale pending rows, which are now removed.
+configuration with those entries passed every item but the stale pending
+rows, which are now removed, and ``signoff run --early`` on the placed
+database still passes with them.
+
+The command has no LVS deck for ASAP7 and traces the GDS's metal and vias
+to the cells' pins. The 2,306 shorts it found are the router's unrepaired
+shorts (6,602 in the router's own count). Placement, macros, the grid,
+routing, power, IR drop, DRC, the corners, parasitics, slack, clocks and
+the electrical checks had not reported when the run was stopped, an hour
+after it started, so runs/signoff.csv was not written.
+
+5. Not run
+==========
+
+The router's repair passes, any repair on the routed database (the ECO
+stage ran with ``ECO_REPAIR = 0``) and the end of the sign-off run. The
+routed picture was first started with ``make picture-routed`` without
+``ECO_REPAIR=0``, which began an ECO round on the routed database; it was
+stopped before saving, the ECO stage was rebuilt with the run's setting
+(to a byte-identical database, so the GDS stood), and the picture was drawn by calling flow/gds_image.py
+directly.
+
