@@ -184,8 +184,9 @@ proc macro_clock_buffer {macro} {
 proc balance_clock {port gated macros lead handle} {
     set block [ord::get_db_block]
     # A gate moves only for a clear gain on a short stub, because every gate
-    # tap loads the trunk that all other registers share.
-    set tolerance [expr {[llength $macros] ? 8.0 : 20.0}]
+    # tap loads the trunk that all other registers share. Its tolerance is
+    # half the branch spread that the clock limits allow.
+    set tolerance [expr {[llength $macros] ? 8.0 : 15.0}]
     set distance_weight 0.05
     set max_tap_um [expr {[llength $macros] ? 150.0 : 40.0}]
     # M5 in kohm and fF per um; the far end's load in fF

@@ -98,6 +98,22 @@ proc clone_clock_gates {limit span_um} {
 }
 
 puts "cts: [clone_clock_gates $::env(CTS_GATE_FANOUT) $::env(CTS_GATE_SPAN_UM)] clock gate clones"
+
+# Gate cell
+# The RTL's gate is ICGx1 in RVT, which took 38 ps from CLK to GCLK on a
+# light load and up to 139 ps on a long one (run 14). Every drive strength
+# has the same CLK pin, so a stronger gate costs the tree nothing.
+if {$::env(CTS_GATE_CELL) ne ""} {
+    set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {[is_clock_gate $inst] && [$inst getMaster] ne $gate_master} {
+            $inst swapMaster $gate_master
+            incr resized
+        }
+    }
+    puts "cts: $resized clock gates resized to $::env(CTS_GATE_CELL)"
+}
 global_connect
 detailed_placement
 
@@ -121,8 +137,28 @@ foreach inst [macros] {
 # Trees
 # =============================================================================
 
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable
+set vt $::env(CTS_BUFFER_VT)
+set clock_buffers [lmap size $::env(CTS_BUFFER_SIZES) { format BUFx%s_ASAP7_75t_%s $size $vt }]
+set root_buffer [lindex $clock_buffers end]
+set tree_options {}
+if {$::env(CTS_BUFFER_DISTANCE_UM) > 0} {
+    lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM)
+}
+
+# With CTS_GATED_SUBTREES = 0 each gate drives its registers itself and is a
+# sink of the register tree, and the builder makes no tree of the gates and
+# no delay chains. In run 14 that tree, its delay buffers and the two levels
+# behind every gate made up 400 of the 600 ps to a gated register. The
+# gates are balanced against the ungated registers afterwards (below).
+if {!$::env(CTS_GATED_SUBTREES)} {
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} { cts::set_skip_clock_nets $net }
+    }
+    lappend tree_options -no_insertion_delay
+}
+clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers -sink_clustering_enable {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Buffers and nets named after a gated clock net hold its slash escaped,
@@ -132,8 +168,21 @@ foreach object [concat [$block getInsts] [$block getNets]] {
     if {[string first "\\/" $name] >= 0} { $object rename [string map {"\\/" _} $name] }
 }
 
-# The port nets run from the pins to the roots unbuffered.
+# The port nets run from the pins to the roots unbuffered. The repair gives
+# them small buffers (two BUFx6f over 156 um, 120 ps to core_clk's root in
+# run 14), so the buffers between each port and its root take the root's cell.
 repair_clock_nets
+foreach port [clock_ports] {
+    set net [[$block findBTerm $port] getNet]
+    while {$net ne "NULL"} {
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![passes_clock $inst] || [string match clkbuf_* [$inst getName]]} break
+        $inst swapMaster [[ord::get_db] findMaster $root_buffer]
+        set net [[$inst getFirstOutput] getNet]
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 
