@@ -174,6 +174,23 @@ proc macro_clock_buffer {macro} {
 # Balance
 # =============================================================================
 
+# Group mean and present arrival of every sink, all read before any sink
+# moves, because a query after each move retimes the design.
+proc sink_times {sinks} {
+    set times {}
+    foreach sink $sinks {
+        lassign $sink kind iterm group end
+        set group_mean [mean [lmap pin $group { arrival_of $pin }]]
+        if {$kind eq "gate"} {
+            set now [arrival_of $iterm]
+        } else {
+            set now [expr {[$iterm getNet] eq "NULL" ? "" : [arrival_of $end]}]
+        }
+        lappend times [list $group_mean $now]
+    }
+    return $times
+}
+
 # Moves every clock gate of the port's ungated tree, and taps every given
 # macro, onto the tree net that best meets its target arrival. A gate's
 # target brings the mean of its registers to the mean of the ungated
@@ -237,16 +254,14 @@ proc balance_clock {port gated macros lead handle} {
         }
 
         set moved 0
-        foreach sink $sinks {
+        foreach sink $sinks times [sink_times $sinks] {
             lassign $sink kind iterm group end
-            set group_mean [mean [lmap pin $group { arrival_of $pin }]]
+            lassign $times group_mean now
             if {$group_mean eq ""} continue
             if {$kind eq "gate"} {
-                set now [arrival_of $iterm]
                 set target [expr {$reference - ($group_mean - $now)}]
                 lassign [lrange [$iterm getAvgXY] 1 2] x y
             } else {
-                set now [expr {[$iterm getNet] eq "NULL" ? "" : [arrival_of $end]}]
                 set target [expr {$group_mean - $lead}]
                 lassign [lrange [$end getAvgXY] 1 2] x y
             }
@@ -300,16 +315,14 @@ proc balance_clock {port gated macros lead handle} {
     estimate_parasitics -placement
     set reference [mean [lmap iterm $registers { arrival_of $iterm }]]
     set restored 0
-    foreach sink $sinks {
+    foreach sink $sinks times [sink_times $sinks] {
         lassign $sink kind iterm group end
-        set group_mean [mean [lmap pin $group { arrival_of $pin }]]
-        if {$group_mean eq ""} continue
+        lassign $times group_mean now
+        if {$group_mean eq "" || $now eq ""} continue
         set key [$iterm getName]
         if {$kind eq "gate"} {
-            set now [arrival_of $iterm]
             set target [expr {$reference - ($group_mean - $now)}]
         } else {
-            set now [arrival_of $end]
             set target [expr {$group_mean - $lead}]
         }
         if {![info exists kept($key)] || abs($now - $target) <= [lindex $kept($key) 0]} continue
