@@ -183,6 +183,32 @@ foreach port [clock_ports] {
         set net [[$inst getFirstOutput] getNet]
     }
 }
+
+# Leaf buffers
+# With the gates in the register tree, a gated register sits one gate below
+# its tree net and an ungated one on the net itself. CTS_LEAF_BUFFER puts a
+# buffer of about the gate's delay between each tree net and its ungated
+# registers, so that every register is one cell below the tree.
+if {$::env(CTS_LEAF_BUFFER) ne ""} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![passes_clock [$driver getInst]]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [is_clock_gate $inst] || [passes_clock $inst] || [[$inst getMaster] isBlock]} continue
+            lappend pins [sta_pin $iterm]
+        }
+        if {[llength $pins]} { lappend leaves $pins }
+    }
+    foreach pins $leaves {
+        insert_buffer -buffer_cell $::env(CTS_LEAF_BUFFER) -load_pins $pins -buffer_name clkbuf_leaf_match \
+            -net_name clknet_leaf_match
+    }
+    puts "cts: [llength $leaves] leaf buffers"
+}
 detailed_placement
 estimate_parasitics -placement
 
