@@ -213,6 +213,55 @@ detailed_placement
 estimate_parasitics -placement
 
 # =============================================================================
+# Last stage
+# =============================================================================
+
+# In the register tree with gates as sinks, every register hangs one gate or
+# one leaf buffer below the tree. Gates of one size took 17 to 57 ps with
+# their loads, which made most of the skew, so each gate and leaf buffer
+# takes the size whose delay comes closest to CTS_LAST_STAGE_PS. Each size
+# is timed on all of them at once.
+if {$::env(CTS_LAST_STAGE_PS) > 0} {
+    set stage_cells {}
+    foreach inst [$block getInsts] {
+        if {[is_clock_gate $inst] || [string match clkbuf_leaf_match* [$inst getName]]} { lappend stage_cells $inst }
+    }
+    set sizes [list {ICGx2 BUFx4} {ICGx3 BUFx6f} {ICGx4 BUFx8} {ICGx5 BUFx12f} {ICGx8DC BUFx16f}]
+    array unset stage_delay
+    foreach pair $sizes {
+        set masters [lmap cell $pair { [ord::get_db] findMaster ${cell}_ASAP7_75t_$vt }]
+        foreach inst $stage_cells {
+            $inst swapMaster [lindex $masters [expr {[is_clock_gate $inst] ? 0 : 1}]]
+        }
+        estimate_parasitics -placement
+        foreach inst $stage_cells {
+            set input [clock_input_of $inst]
+            set output [$inst getFirstOutput]
+            set in_time [arrival_of $input]
+            set out_time [arrival_of $output]
+            if {$in_time eq "" || $out_time eq ""} continue
+            lappend stage_delay($inst) [expr {$out_time - $in_time}]
+        }
+    }
+    array set chosen {}
+    foreach inst $stage_cells {
+        if {![info exists stage_delay($inst)]} continue
+        set best 0
+        foreach delay $stage_delay($inst) index [lsearch -all $stage_delay($inst) *] {
+            if {abs($delay - $::env(CTS_LAST_STAGE_PS)) < abs([lindex $stage_delay($inst) $best] - $::env(CTS_LAST_STAGE_PS))} {
+                set best $index
+            }
+        }
+        set cell [lindex $sizes $best [expr {[is_clock_gate $inst] ? 0 : 1}]]
+        $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt]
+        incr chosen($cell)
+    }
+    puts "cts: last stage sizes [lsort -stride 2 [array get chosen]]"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# =============================================================================
 # Gated branches and macro taps
 # =============================================================================
 
