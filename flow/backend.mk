@@ -32,6 +32,7 @@ export CTS_BUFFER_DISTANCE_UM ?= 0
 export CTS_LEAF_BUFFER    ?=
 # 0: gates and leaf buffers keep their cells
 export CTS_LAST_STAGE_PS  ?= 0
+export CTS_LAST_STAGE_ALIGN ?= 0
 CLOCK_LIMITS := flow/checks/clock_tree.toml
 
 # repair after the tree, both corners
@@ -91,7 +92,7 @@ $(BACK)/$(1).odb: $(BACK_STAMPS)/$(1)
 	@test -f $$@
 endef
 
-$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES) $(CTS_GATE_FANOUT) $(CTS_GATE_SPAN_UM) $(CTS_GATE_CELL) $(CTS_GATED_SUBTREES) $(CTS_BUFFER_VT) $(CTS_BUFFER_SIZES) $(CTS_BUFFER_DISTANCE_UM) $(CTS_LEAF_BUFFER) $(CTS_LAST_STAGE_PS)))
+$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES) $(CTS_GATE_FANOUT) $(CTS_GATE_SPAN_UM) $(CTS_GATE_CELL) $(CTS_GATED_SUBTREES) $(CTS_BUFFER_VT) $(CTS_BUFFER_SIZES) $(CTS_BUFFER_DISTANCE_UM) $(CTS_LEAF_BUFFER) $(CTS_LAST_STAGE_PS) $(CTS_LAST_STAGE_ALIGN)))
 $(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(SCAN_DB),$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES) $(SETUP_REPAIR)))
 $(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC),$(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST) $(MAX_ROUTING_LAYER)))
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION) $(MAX_ROUTING_LAYER)))

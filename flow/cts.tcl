@@ -145,11 +145,12 @@ if {$::env(CTS_BUFFER_DISTANCE_UM) > 0} {
     lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE_UM)
 }
 
-# With CTS_GATED_SUBTREES = 0 each gate drives its registers itself and is a
-# sink of the register tree, and the builder makes no tree of the gates and
-# no delay chains. In run 14 that tree, its delay buffers and the two levels
-# behind every gate made up 400 of the 600 ps to a gated register. The
-# gates are balanced against the ungated registers afterwards (below).
+# The builder gives the gates a tree of their own, hangs the ungated
+# registers below it and matches the two with delay buffers. In run 14 that
+# brought the clock to the gates at 511 ps (median), and the gate and the
+# two levels behind it added 92 ps. With CTS_GATED_SUBTREES = 0 each gate
+# drives its registers itself and is a sink of the one register tree, with
+# no delay buffers.
 if {!$::env(CTS_GATED_SUBTREES)} {
     foreach inst [$block getInsts] {
         if {![is_clock_gate $inst]} continue
@@ -219,15 +220,20 @@ estimate_parasitics -placement
 # In the register tree with gates as sinks, every register hangs one gate or
 # one leaf buffer below the tree. Gates of one size took 17 to 57 ps with
 # their loads, which made most of the skew, so each gate and leaf buffer
-# takes the size whose delay comes closest to CTS_LAST_STAGE_PS. Each size
-# is timed on all of them at once.
+# takes the size whose delay comes closest to CTS_LAST_STAGE_PS. With
+# CTS_LAST_STAGE_ALIGN = 1 the sizes also make up for the tree: each cell
+# takes the size that brings its registers closest to the median arrival of
+# its clock's registers at that delay. Each size is timed on all cells at
+# once.
 if {$::env(CTS_LAST_STAGE_PS) > 0} {
     set stage_cells {}
     foreach inst [$block getInsts] {
-        if {[is_clock_gate $inst] || [string match clkbuf_leaf_match* [$inst getName]]} { lappend stage_cells $inst }
+        if {![is_clock_gate $inst] && ![string match clkbuf_leaf_match* [$inst getName]]} continue
+        if {[[$inst getFirstOutput] getNet] ne "NULL"} { lappend stage_cells $inst }
     }
     set sizes [list {ICGx2 BUFx4} {ICGx3 BUFx6f} {ICGx4 BUFx8} {ICGx5 BUFx12f} {ICGx8DC BUFx16f}]
     array unset stage_delay
+    array unset stage_arrival
     foreach pair $sizes {
         set masters [lmap cell $pair { [ord::get_db] findMaster ${cell}_ASAP7_75t_$vt }]
         foreach inst $stage_cells {
@@ -235,21 +241,53 @@ if {$::env(CTS_LAST_STAGE_PS) > 0} {
         }
         estimate_parasitics -placement
         foreach inst $stage_cells {
-            set input [clock_input_of $inst]
             set output [$inst getFirstOutput]
-            set in_time [arrival_of $input]
+            set in_time [arrival_of [clock_input_of $inst]]
             set out_time [arrival_of $output]
-            if {$in_time eq "" || $out_time eq ""} continue
-            lappend stage_delay($inst) [expr {$out_time - $in_time}]
+            set loads {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads [arrival_of $iterm] }
+            }
+            set load_time [mean $loads]
+            if {$in_time eq "" || $out_time eq "" || $load_time eq ""} {
+                lappend stage_delay($inst) 1e9
+                lappend stage_arrival($inst) 1e9
+            } else {
+                lappend stage_delay($inst) [expr {$out_time - $in_time}]
+                lappend stage_arrival($inst) $load_time
+            }
         }
     }
-    array set chosen {}
+
+    # size nearest the stage delay, and the registers' arrival with it
+    array set nearest {}
+    array set arrivals {}
     foreach inst $stage_cells {
-        if {![info exists stage_delay($inst)]} continue
         set best 0
         foreach delay $stage_delay($inst) index [lsearch -all $stage_delay($inst) *] {
             if {abs($delay - $::env(CTS_LAST_STAGE_PS)) < abs([lindex $stage_delay($inst) $best] - $::env(CTS_LAST_STAGE_PS))} {
                 set best $index
+            }
+        }
+        set nearest($inst) $best
+        set clock [clock_port_of [[clock_input_of $inst] getNet]]
+        set arrival [lindex $stage_arrival($inst) $best]
+        if {$arrival < 1e8} { lappend arrivals($clock) $arrival }
+    }
+    foreach clock [array names arrivals] {
+        set sorted [lsort -real $arrivals($clock)]
+        set median($clock) [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+
+    array set chosen {}
+    foreach inst $stage_cells {
+        set best $nearest($inst)
+        set clock [clock_port_of [[clock_input_of $inst] getNet]]
+        if {$::env(CTS_LAST_STAGE_ALIGN) && [info exists median($clock)]} {
+            foreach arrival $stage_arrival($inst) index [lsearch -all $stage_arrival($inst) *] {
+                if {abs($arrival - $median($clock)) < abs([lindex $stage_arrival($inst) $best] - $median($clock))} {
+                    set best $index
+                }
             }
         }
         set cell [lindex $sizes $best [expr {[is_clock_gate $inst] ? 0 : 1}]]
