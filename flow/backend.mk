@@ -17,22 +17,26 @@ BACK_REPORTS := $(BACK)/reports
 # =============================================================================
 
 # clock tree: the macros' clock leads their registers by this much
-export MACRO_LEAD_PS ?= 40
-export CTS_BALANCE_ROUNDS ?= 3
-export CTS_BALANCE_GATES  ?= 0
-export CTS_GATE_FANOUT    ?= 32
-# 0: clock gates are split by register count alone (see flow/cts.tcl)
-export CTS_GATE_SPAN_UM   ?= 0
-export CTS_GATE_CELL      ?=
-export CTS_GATED_SUBTREES ?= 1
-export CTS_BUFFER_VT      ?= L
-# the largest is the root buffer
-export CTS_BUFFER_SIZES   ?= 4 6f 8 12f
+export MACRO_LEAD_PS          ?= 40
+export CTS_BALANCE_ROUNDS     ?= 3
+export CTS_BALANCE_GATES      ?= 0
+export CTS_GATE_FANOUT        ?= 32
+export CTS_GATE_SPAN_UM       ?= 40
+# Every gate is a sink of the register tree and drives its registers
+# itself, the ungated registers of each tree net get a leaf buffer, and
+# gates and leaf buffers are sized for one delay (run 16, trial F). Run
+# 14's tree had CTS_GATED_SUBTREES = 1, CTS_GATE_CELL and CTS_LEAF_BUFFER
+# empty, CTS_LAST_STAGE_PS = 0, CTS_GATE_SPAN_UM = 0, CTS_BUFFER_VT = L and
+# CTS_BUFFER_SIZES = 4 6f 8 12f.
+export CTS_GATE_CELL          ?= ICGx4_ASAP7_75t_SL
+export CTS_GATED_SUBTREES     ?= 0
+export CTS_LEAF_BUFFER        ?= BUFx6f_ASAP7_75t_SL
+export CTS_LAST_STAGE_PS      ?= 24
+export CTS_LAST_STAGE_ALIGN   ?= 0
+# clock buffers, the largest of them at the root
+export CTS_BUFFER_VT          ?= SL
+export CTS_BUFFER_SIZES       ?= 4 6f 8 12f 16f
 export CTS_BUFFER_DISTANCE_UM ?= 0
-export CTS_LEAF_BUFFER    ?=
-# 0: gates and leaf buffers keep their cells
-export CTS_LAST_STAGE_PS  ?= 0
-export CTS_LAST_STAGE_ALIGN ?= 0
 CLOCK_LIMITS := flow/checks/clock_tree.toml
 
 # repair after the tree, both corners

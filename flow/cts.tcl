@@ -30,9 +30,9 @@ file mkdir [file dirname $report]
 # two ends of the register skew (494.3 and 687.4 ps) were both weight port
 # gates of 22 registers, placed side by side and tapped at the same point,
 # one of which took 172 ps more through its gate and subtree. A span of 40
-# um gave 1,544 clones and cut the skew at the tree stage from 193.1 to
-# 139.3 ps and the latest register from 687.4 to 588.3 ps (trial on run 14's
-# placement, not taken through repair or routing, so the flow keeps 0).
+# um gives 1,544 clones on run 14's placement. A gate that drives its
+# registers without a subtree needs that span, because its delay grows with
+# the spread of its load.
 proc split_sinks {sinks limit span} {
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
@@ -303,10 +303,10 @@ if {$::env(CTS_LAST_STAGE_PS) > 0} {
 # Gated branches and macro taps
 # =============================================================================
 
-# Each clock gate is moved to the tree net that brings its registers to the
-# clock's ungated mean. Then each macro is tapped where its clock arrives
-# ahead of the registers around it by MACRO_LEAD_PS, so its input hold
-# closes without buffer chains.
+# With CTS_BALANCE_GATES set, each clock gate is moved to the tree net that
+# brings its registers to the clock's ungated mean. Then each macro is
+# tapped where its clock arrives ahead of the registers around it by
+# MACRO_LEAD_PS, so its input hold closes without buffer chains.
 set clock_tap_buffer BUFx6f_ASAP7_75t_L
 set handle [open $report w]
 foreach port [lsort -unique [concat [dict values $macro_clock] [clock_ports]]] {
@@ -316,8 +316,11 @@ foreach port [lsort -unique [concat [dict values $macro_clock] [clock_ports]]] {
     }
     # Moving gates between tree nets left the gated branches 200 ps apart
     # in the first full run, against the builder's own latency balance, and
-    # cost 25,000 hold violations on the scan paths. Gates stay where the
-    # builder put them unless CTS_BALANCE_GATES is set.
+    # cost 25,000 hold violations on the scan paths. With the gates in the
+    # register tree, over 2,000 of them moved in each round and loaded the
+    # trunk, so the ungated mean rose from 395 to 543 ps in three rounds
+    # (run 16, trial A). Gates stay where the builder put
+    # them unless CTS_BALANCE_GATES is set.
     if {$::env(CTS_BALANCE_GATES)} {
         balance_clock $port 1 {} 0 $handle
     }
