@@ -101,8 +101,8 @@ puts "cts: [clone_clock_gates $::env(CTS_GATE_FANOUT) $::env(CTS_GATE_SPAN_UM)] 
 
 # Gate cell
 # The RTL's gate is ICGx1 in RVT, which took 38 ps from CLK to GCLK on a
-# light load and up to 139 ps on a long one (run 14). Every drive strength
-# has the same CLK pin, so a stronger gate costs the tree nothing.
+# light load and up to 139 ps on a long one (run 14). ICGx1 to ICGx5 have
+# the same CLK pin, so a stronger gate costs the tree nothing.
 if {$::env(CTS_GATE_CELL) ne ""} {
     set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
     set resized 0
@@ -176,7 +176,10 @@ repair_clock_nets
 foreach port [clock_ports] {
     set net [[$block findBTerm $port] getNet]
     while {$net ne "NULL"} {
-        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
         if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
         if {![passes_clock $inst] || [string match clkbuf_* [$inst getName]]} break
@@ -317,10 +320,10 @@ foreach port [lsort -unique [concat [dict values $macro_clock] [clock_ports]]] {
     # Moving gates between tree nets left the gated branches 200 ps apart
     # in the first full run, against the builder's own latency balance, and
     # cost 25,000 hold violations on the scan paths. With the gates in the
-    # register tree, over 2,000 of them moved in each round and loaded the
-    # trunk, so the ungated mean rose from 395 to 543 ps in three rounds
-    # (run 16, trial A). Gates stay where the builder put
-    # them unless CTS_BALANCE_GATES is set.
+    # register tree, 1,100 to 2,100 of them moved in each round and loaded
+    # the trunk, so the ungated mean rose from 395 to 543 ps in three rounds
+    # (run 16, trial A). Gates stay where the builder put them unless
+    # CTS_BALANCE_GATES is set.
     if {$::env(CTS_BALANCE_GATES)} {
         balance_clock $port 1 {} 0 $handle
     }
