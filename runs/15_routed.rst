@@ -90,61 +90,115 @@ violation. The electrical report lists 102 pins over the 320 ps slew
 limit, the worst on the lanes' scan enable (398.3 ps at lane 3's select
 gate). 1,841 drivers have no extracted parasitics.
 
-4. Sign-off run
-===============
+4. Sign-off runs
+================
 
 ``make signoff THREADS=6 SIGNOFF_JOBS=8 ECO_REPAIR=0 SIGNOFF_RECORD=--record``
-was started on the routed database. The checks below had reported when
-this record was written:
-
-.. table:: Checks reported by the sign-off run on run 15
-
-   ==========  =======  ==================================================
-   Check       Verdict  Finding
-   ==========  =======  ==================================================
-   lock        PASS     2 of 2 items
-   design      PASS     14 of 14 items
-   bench       PASS     6 of 6 items, 40 s for both runs
-   coverage    PASS     8 of 8 items
-   size        OPEN     178,020 cells against 150,000
-   equiv       FAIL     final netlist equivalent to the synthesized one
-                        (scan_en = 0); fails only on its stale pending row
-   antenna     FAIL     no violation; fails only on its stale pending row
-   structure   OPEN     18 unread inputs and 7 constant outputs not listed
-   crossings   OPEN     373 crossings with no entry
-   lvs         OPEN     2,306 shorts traced, VDD to VSS among them
-   gatesim     FAIL     every run passes on both netlists; fails only on
-                        its stale pending row
-   mutants     PASS     2 of 2 items
-   ==========  =======  ==================================================
-
-The unread inputs are ``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3]``
-and ``apb_pwdata[31:20]``, which the configuration port ignores because no
-writable field lies above bit 19. The constant outputs are the zero bits of
-``ID`` above bit 19 in ``apb_prdata``. Both are now listed under
-``[[allow]]``, and the crossings under ``[[crossing]]``: the two raw
+ran twice on the routed database. The first run was stopped after an hour.
+It showed 18 unread inputs and 7 constant outputs (``apb_paddr[1:0]``,
+``apb_pprot``, ``apb_pstrb[3]`` and ``apb_pwdata[31:20]``, which the
+configuration port ignores because no writable field lies above bit 19,
+and the zero bits of ``ID`` above bit 19) and 373 unlisted crossings. They
+are now listed under ``[[allow]]`` and ``[[crossing]]`` (the two raw
 resets, the handshake's request, acknowledge and core reset state through
 their synchronizers, and the held address, data and read data qualified
-by them. A run of ``--only structure,crossings`` on a copy of the
-configuration with those entries passed every item but the stale pending
-rows, which are now removed, and ``signoff run --early`` on the placed
-database still passes with them.
+by them).
 
-The command has no LVS deck for ASAP7 and traces the GDS's metal and vias
-to the cells' pins. The 2,306 shorts it found are the router's unrepaired
-shorts (6,602 in the router's own count). Placement, macros, the grid,
-routing, power, IR drop, DRC, the corners, parasitics, slack, clocks and
-the electrical checks had not reported when the run was stopped, an hour
-after it started, so runs/signoff.csv was not written.
+The second run, with that configuration, ended after 3 h 35 min with
+``SIGNOFF FAIL`` and wrote runs/signoff.csv. Its verdicts are listed
+below. Placement, macros, the grid, power, the corners, parasitics and
+the record failed only on pending rows under which nothing failed any
+more, and those rows are removed.
 
-5. Not run
+.. table:: Whole sign-off run on run 15
+
+   ===========  =======  =====================================================
+   Check        Verdict  Finding
+   ===========  =======  =====================================================
+   lock         PASS     2 of 2 items
+   design       PASS     14 of 14 items
+   structure    PASS     7 of 7 items, with the listed inputs and outputs
+   bench        PASS     6 of 6 items, 45 s for both runs beside other checks
+   coverage     PASS     8 of 8 items
+   equiv        PASS     6 of 6 items (scan_en = 0)
+   gatesim      PASS     4 of 4 items
+   mutants      PASS     2 of 2 items
+   crossings    PASS     6 of 6 items
+   exceptions   PASS     3 of 3 items
+   constrained  PASS     19 of 19 items
+   goals        PASS     3.874 cycles per pixel
+   size         OPEN     178,020 cells against 150,000
+   rtl          OPEN     4 outputs and 13,734 of 31,355 register next states
+                         differ from the RTL
+   routing      OPEN     60,387 rule markers, 5,002 shorts, no open net
+   drc          OPEN     25 of 28 rules fail on 250 of 1,248 windows
+   lvs          OPEN     2,306 shorts traced, VDD to VSS among them
+   ir           OPEN     VDD 3.036%, VSS 3.992% against 3%
+   slack        OPEN     setup -45.9 ps (SS), hold -16.7 ps (FF)
+   clocks       OPEN     clock slew 146.7 ps against 60 ps at TT
+   electrical   OPEN     77 pins over the 320 ps slew limit at SS
+   sdc          FAIL     no port budget for the scan ports in func mode
+   ===========  =======  =====================================================
+
+Power on the workload's sustained traffic is 143.0 mW at SS with the
+macros' typical views, so it is an estimate. The static drop misses on
+both nets. The worst VSS point lies at (345.1, 18.9), south of the lowest
+row of VSS feeds (y = 52.16), and the grid uses 14.0% of M6 and 12.4% of
+M7 tracks, so straps can be added within the 30% bar.
+
+The ``rtl`` check compares the final netlist with the RTL register by
+register. Run on the synthesized netlist alone (``--only rtl -D
+stage=1_floorplan``), it gives the same four outputs and 14,544 register
+differences, so the difference lies between the RTL and synthesis, not in
+the back end. Synthesis names a flop after the wire that it drives, and
+where an RTL wire is assigned from a register (``beat_type`` from
+``head_data[63:60]``) the name that sorts first is kept. A trial synthesis
+that kept the registers' own wires until the flops were named gave
+15,631 of 31,272 differences, so naming is not the cause, and the trial
+was not kept. Both bench runs pass on both netlists, and ``equiv`` proves
+the final netlist equal to the synthesized one. The cause is still open.
+
+The ``sdc`` check asks for a port budget for every port that func.sdc
+constrains. The specification gives the scan ports none in functional
+mode. The configuration now gives them func.sdc's bounds, 40% of the
+period as in shift mode.
+
+The project's own checks ran beside the command. The floorplan check of
+the final database crashed on an OpenDB wire iterator that the installed
+version lacks, counted fill and decap cells into utilization, and missed
+the chains behind the buffers that repair put on the scan inputs. With
+those fixed it gives one miss, 60.7% utilization against 60% (58.6% at
+placement). The clock check fails as in run 13, and on the routed
+parasitics it reads 471.4 to 617.5 ps of insertion and 146.1 ps of skew,
+and the pixel store macro P0 74.9 ps ahead of its registers.
+
+5. Repair passes on the first pass's wires
+==========================================
+
+The router's repair passes were tried as a stage of their own on run 15's
+routed database, with ``detailed_route -droute_end_iter 24`` on 12
+threads and a database written after each pass. The router took the
+existing wires as initial routing and reran pin access (8 min 27 s). Its
+pass 0 stopped after 10% of its workers and about 10 minutes with:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_chroma_from_luma/cfl_pair\[20\]$_SDFF_PN1_/SI does not have access point
+   [ERROR DRT-1231] Pin u_dequantizer/stage_position\[6\]\[7\]$_DFF_P_/D does not have access point
+   Error: detail_repair.tcl, 23 DRT-1231
+
+Wires of the first pass block the new access points of those two pins.
+Removing those nets' wires and routing again is the known way past this
+error, but it may recur on other pins, and the stage was not added to the
+flow. The repair passes still have to run on one detailed route of their
+own.
+
+6. Not run
 ==========
 
-The router's repair passes, any repair on the routed database (the ECO
-stage ran with ``ECO_REPAIR = 0``) and the end of the sign-off run. The
-routed picture was first started with ``make picture-routed`` without
-``ECO_REPAIR=0``, which began an ECO round on the routed database; it was
-stopped before saving, the ECO stage was rebuilt with the run's setting
-(to a byte-identical database, so the GDS stood), and the picture was drawn by calling flow/gds_image.py
-directly.
-
+Any repair on the routed database (the ECO stage ran with ``ECO_REPAIR =
+0``). The routed picture was first started with ``make picture-routed``
+without ``ECO_REPAIR=0``, which began an ECO round on the routed database;
+it was stopped before saving, the ECO stage was rebuilt with the run's
+setting (to a byte-identical database, so the GDS stood), and the picture
+was drawn by calling flow/gds_image.py directly.

@@ -55,6 +55,8 @@ Cell area excludes the 19 macros (40,563 um2).
    15   14's global routes, Pad       detailed route  -46.2     -2.1          -15.7     0         71,178  210,566     31,068
         tracks on M7's pattern        (first pass),
                                       GDS
+   16   14's placement, gates as      global route    -42.8     -2.7          +3.1      0         --      201,608     --
+        register tree sinks (trial F)
    ===  ============================  ==============  ========  ============  ========  ========  ======  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
@@ -101,6 +103,15 @@ views, the ECO stage (switched off) and the GDS (15_routed.rst). Its WNS,
 TNS and hold are the final stage's own report on the extracted routed
 wires, before any repair on the routed database, and its DRC column is the
 router's count after the first pass.
+
+Run 16 builds the core_clk tree again on run 14's placement, with every
+clock gate a sink of the one register tree, leaf buffers ahead of the
+ungated registers, a last stage sized for one delay and SLVT tree buffers
+(commits ``45259e6`` to ``06e4a7a``, 16_clock_tree.rst). Its trial F,
+now the flow's default, passes the register skew limit (56.4 ps) and
+reaches global routing with no overflow; insertion (405.8 to 462.3 ps) and
+the gated branch spread (50.3 ps) still miss. It has not been routed in
+detail.
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
 run 04's placed database through the clock tree, scan stitching, hold repair
@@ -185,4 +196,10 @@ and 06c_routing.rst for the last three).
    ``signoff run --only bench``                        PASS, 6 of 6 items; the two runs took 44.2 s in all
                                                        (workload 41.5 s, registers 2.7 s; commit ``836e67a``,
                                                        an hour after the run above)
+   ``make signoff`` on run 15 (whole run,              SIGNOFF FAIL after 3 h 35 min: 12 checks pass, size,
+   ``ECO_REPAIR=0``, commit ``7181082``)               rtl, routing, drc, lvs, ir, slack, clocks and
+                                                       electrical open, sdc fails, the rest only on stale
+                                                       pending rows; runs/signoff.csv written (15_routed.rst)
+   ``signoff run --only rtl -D stage=1_floorplan``     open: 4 outputs, 14,544 registers differ; the
+                                                       difference lies in synthesis, not the back end
    ==================================================  ======================================================

@@ -157,3 +157,22 @@ reason = "held while a request is open; the core copies them when it first sees 
 scheme = "qualified"
 from   = ["u_apb_registers.core_read_data", "u_apb_registers.core_error"]
 reason = "held from acknowledge until the request falls; the APB side takes them on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Port budgets the specification leaves open
+# -----------------------------------------------------------------------------
+
+# In functional mode the scan ports carry no data and the specification
+# gives them no budget. They keep the bounds of func.sdc, 40% of the clock
+# period as in shift mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_*[16]"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -139,9 +139,12 @@ def check_outline(geometry):
 
 def check_utilization(geometry, block):
     core_area = geometry.um(geometry.core[2] - geometry.core[0]) * geometry.um(geometry.core[3] - geometry.core[1])
+    # fill and decap cells are physical only and take no part in utilization
     area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if master.getName().startswith(("FILLER", "DECAP")):
+            continue
         area += geometry.um(master.getWidth()) * geometry.um(master.getHeight())
     share = area / core_area
     item(share <= MAX_UTILIZATION, "utilization", f"{100 * share:.1f}% of the core (limit {100 * MAX_UTILIZATION:.0f}%)")
@@ -284,13 +287,18 @@ def check_layers(geometry, block, tech):
                         above += 1
         wire = net.getWire()
         if wire is not None:
-            decoder = odb.dbWireShapeItr()
+            decoder = odb.dbWireDecoder()
             decoder.begin(wire)
             while True:
-                shape = odb.dbShape()
-                if not decoder.next(shape):
+                opcode = decoder.next()
+                if opcode == odb.dbWireDecoder.END_DECODE:
                     break
-                layer = shape.getTechLayer()
+                if opcode == odb.dbWireDecoder.TECH_VIA:
+                    layer = decoder.getTechVia().getTopLayer()
+                elif opcode == odb.dbWireDecoder.VIA:
+                    layer = decoder.getVia().getTopLayer()
+                else:
+                    layer = decoder.getLayer()
                 if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > top.getRoutingLevel():
                     above += 1
     for bterm in block.getBTerms():
@@ -423,12 +431,24 @@ def check_scan(block, netlist):
               if any(inst.getName().replace("\\", "").startswith(path) for path in synchronizers)]
     item(not inside, "synchronizer stages not scanned", f"{len(inside)} scanned")
 
-    # A chain runs from scan_in[i] through SI pins to scan_out[i].
+    # A chain runs from scan_in[i] through SI pins to scan_out[i]. Repair
+    # may have put buffers on the port's net.
+    def reaches_scan_input(net, depth=0):
+        for iterm in net.getITerms():
+            name = iterm.getMTerm().getName()
+            if name == "SI":
+                return True
+            if depth < 32 and name == "A" and iterm.getInst().getMaster().getName().startswith("BUF"):
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None and reaches_scan_input(output, depth + 1):
+                    return True
+        return False
+
     stitched = 0
     for index in range(SCAN_CHAINS):
         port = block.findBTerm(f"scan_in[{index}]")
         net = port.getNet() if port else None
-        if net and any(it.getMTerm().getName() == "SI" for it in net.getITerms()):
+        if net and reaches_scan_input(net):
             stitched += 1
     self_looped = sum(1 for inst in scan if inst.findITerm("SI").getNet() is not None
                       and source_of(inst.findITerm("SI").getNet()) == inst)

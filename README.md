@@ -22,8 +22,13 @@ bars and the mutant check. Run 15 (RTL of commit 05d504c) is the first run
 to reach a routed database and a GDS: the detailed router's first pass
 alone took 3 h 58 min and left 71,178 violations, and the extracted timing
 reads -46.2 ps of setup at the slow corner and -15.7 ps of hold at the fast
-corner. The router's repair passes, the clock tree limits and a complete
-sign-off run are the open steps (see Status and signoff/pending).
+corner. A whole sign-off run on run 15 ended with SIGNOFF FAIL: twelve
+checks pass (function, coverage, mutants, equivalence, crossings,
+structure, exceptions), and routing, DRC, LVS, IR drop, slack, clocks, the
+electrical limits, size and the RTL comparison stay open (signoff/pending).
+The router's repair passes, a clock tree within its limits (run 16's tree
+is the flow's default but not yet routed) and a stronger grid are the
+next steps.
 
 ## Targets and results
 
@@ -35,22 +40,23 @@ crosses a macro is an estimate as well.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -46.2 ps, TNS -2.14 ns on the routed wires (flow's extraction, before the router's repair passes); -21.2 ps after the tree and repair, -52.3 ps at global routing (estimates) | run 15 final stage; run 13, RTL of commit 05d504c |
-| Hold at FF | slack >= 0 | -15.7 ps, TNS -0.20 ns on the routed wires; +4.1 ps after repair, -5.2 ps at global routing (estimates) | run 15 final stage; run 13 |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | WNS -45.9 ps, TNS -0.64 ns (sign-off, routed wires, no repair after routing); -21.2 ps after the tree and repair, -52.3 ps at global routing; run 16's tree: -9.2 ps after repair, -42.8 ps at global routing (estimates) | whole sign-off run on run 15 (commit 7181082); runs 13 and 16 |
+| Hold at FF | slack >= 0 | -16.7 ps at FF, -3.4 ps at SS (sign-off, routed wires); +4.1 ps after repair, -5.2 ps at global routing; run 16: +13.1 ps and +3.1 ps (estimates) | whole sign-off run on run 15; runs 13 and 16 |
 | Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
 | Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 178,020 by the sign-off count after synthesis (194,005 with buffers and ties), 210,566 after repair | run 14 (`signoff run --only size`, commit ef51c6b) and run 13 |
 | SLVT share | <= 25% of cells | 0.7% after repair (run 12); not read for run 13 | run 12 |
 | Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; grid 14.0% of M6 and 12.4% of M7 tracks; M7 carries 3.4% of the global routes | flow/derive_platform.py, flow/checks, run 13 |
 | Global routing | no overflow | 0, after 4 extra passes | run 13 |
-| Detailed routing | no violation | 71,178 after the first pass alone (3 h 58 min on 12 threads); repair passes not run | run 15, runs/15_routed.rst |
-| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 494.3 to 687.4 ps, skew 193.1 ps at the registers; 19 of 19 macros 29.0 to 45.6 ps ahead of their registers | run 13 after repair, flow/checks/check_clock_tree.py |
-| Clock tree, gate span trial | as above | insertion 449.1 to 588.3 ps, skew 139.3 ps before repair | run 14's placement, commit 3a4ba9f with `CTS_GATE_SPAN_UM=40` (not the flow's default) |
-| Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs took 33.9 s together beside a one-thread extraction, and 39.5 s and 44.2 s beside the detailed router | `signoff run --only lock,design,bench`, commits a8104ec and 836e67a |
+| Detailed routing | no violation | 71,178 after the first pass alone (3 h 58 min on 12 threads); sign-off counts 60,387 rule markers and 5,002 shorts; a repair stage on the first pass's wires stopped on DRT-1231 | run 15, runs/15_routed.rst |
+| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps (project limits) | insertion 494.3 to 687.4 ps, skew 193.1 ps at the registers; 19 of 19 macros 29.0 to 45.6 ps ahead of their registers; sign-off clock slew 146.7 ps at TT against 60 ps | run 13 after repair, flow/checks/check_clock_tree.py; whole sign-off run on run 15 |
+| Clock tree, run 16 (flow default) | as above | insertion 405.8 to 462.3 ps, skew 56.4 ps, gated branch spread 50.3 ps after repair; 19 of 19 macros 31.8 to 47.8 ps ahead (estimates, not routed) | run 16 trial F on run 14's placement, commit a9d915e |
+| Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs took 33.9 s together beside a one-thread extraction, 39.5 s and 44.2 s beside the detailed router, and 45 s in the whole sign-off run | `signoff run --only lock,design,bench`, commits a8104ec and 836e67a; whole sign-off run on run 15 |
 | Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
 | Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
 | Gate-level simulation | every bench run on both netlists, four starts each | every run passes on the synthesized netlist and on run 15's final netlist | whole sign-off run on run 15, commit a8104ec |
-| Sign-off | SIGNOFF PASS | not reached; a whole run on run 15 passed lock, design, bench, coverage, mutants, equivalence and antennas, left size, structure, crossings and LVS (2,306 shorts) open, and was stopped before the layout and timing checks reported | runs/15_routed.rst |
+| Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | VDD 3.036%, VSS 3.992% at 143.0 mW (estimate, typical macro views) | whole sign-off run on run 15 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 12 checks pass; size, rtl, routing, drc, lvs (2,306 shorts), ir, slack, clocks and electrical open; sdc failed on the scan ports' func budgets, now given in the configuration | whole sign-off run on run 15 (commit 7181082), runs/15_routed.rst, runs/signoff.csv |
 
 ## Using the repository
 
@@ -152,8 +158,7 @@ gates of 22 registers tapped at one point, whose gate and subtree delays
 differ by 172 ps, and the ungated registers' 459 leaf buffers spread over
 about 80 ps. Splitting every gate whose registers spread over more than
 40 um (`CTS_GATE_SPAN_UM`) brought the skew at the tree stage from 193.1 to
-139.3 ps; it is in the flow but off by default until a full run has taken
-it through repair and routing.
+139.3 ps; run 16's tree takes it by default.
 
 Run 15 took run 14's global routes through the detailed router's first
 pass with the Pad tracks on M7's pattern (flow of commit e12590b). The pass
@@ -166,10 +171,31 @@ database (runs/15_routed.rst). On the extracted wires setup reads -46.2 ps
 at the slow corner and hold -15.7 ps at the fast corner, before any repair
 on the routed database.
 
+A whole sign-off run (`make signoff ... ECO_REPAIR=0 SIGNOFF_RECORD=--record`)
+then read run 15 in both modes at the three corners in 3 h 35 min and
+wrote runs/signoff.csv. The function, coverage, mutant, equivalence,
+crossing, structure, exception and constraint checks pass. The layout
+checks hold the router's unrepaired first pass (60,387 rule markers, 5,002
+shorts, 25 of 28 deck rules, M7 bends from the lifted M7 rules among them).
+Setup misses by 45.9 ps and hold by 16.7 ps, the clock slew reaches 146.7 ps
+at TT against 60 ps, and the static drop is 3.0% on VDD and 4.0% on VSS
+against 3%. The RTL comparison finds 13,734 register next states that it
+cannot match to the RTL, with the same picture on the synthesized netlist
+alone, while both bench runs pass on both netlists; its cause is open. The
+project's floorplan check of the final database was fixed (it crashed on
+the routed wires) and reads 60.7% utilization against 60%. A repair stage
+of the router on run 15's wires stopped on DRT-1231 (a pin without access
+point) and was not added to the flow (runs/15_routed.rst).
+
+Run 16 rebuilt the core_clk tree on run 14's placement with every clock
+gate a sink of one register tree, and passes the skew limit at 56.4 ps
+with 9,000 fewer cells; it is the flow's default now but has not been
+routed (runs/16_clock_tree.rst).
+
 Every open item stands in signoff/pending with its figure. The bench's run
 time is a row of its own there, because the sign-off command's bench check
 does not judge it: the two runs took 33.9 s together beside a one-thread
 job (commit a8104ec), but 39.5 s and 44.2 s beside the detailed router
-(commit 836e67a), against 40 s. The workload run loads all 33 weight tables
+(commit 836e67a) and 45 s in the whole sign-off run, against 40 s. The workload run loads all 33 weight tables
 once, with `core_clk` on the APB edges, and every test that needs weights
 follows the sustained mix in that run.
