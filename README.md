@@ -56,7 +56,7 @@ crosses a macro is an estimate as well.
 | Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
 | Gate-level simulation | every bench run on both netlists, four starts each | every run passes on the synthesized netlist and on run 15's final netlist | whole sign-off run on run 15, commit a8104ec |
 | Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | VDD 3.036%, VSS 3.992% at 143.0 mW (estimate, typical macro views) | whole sign-off run on run 15 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 12 checks pass; size, rtl, routing, drc, lvs (2,306 shorts), ir, slack, clocks and electrical open; sdc failed on the scan ports' func budgets, now given in the configuration | whole sign-off run on run 15 (commit 7181082), runs/15_routed.rst, runs/signoff.csv |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 12 checks pass; size, rtl, routing, drc, lvs (2,306 shorts), ir, slack, clocks and electrical open; sdc failed on the scan ports' func budgets, now given in the configuration (sdc 21 of 21 in `signoff run --early`) | whole sign-off run on run 15 (commit 7181082), runs/15_routed.rst, runs/signoff.csv |
 
 ## Using the repository
 
