@@ -189,10 +189,12 @@ pass 0 stopped after 10% of its workers and about 10 minutes with:
    Error: detail_repair.tcl, 23 DRT-1231
 
 Wires of the first pass block the new access points of those two pins.
-Removing those nets' wires and routing again is the known way past this
-error, but it may recur on other pins, and the stage was not added to the
-flow. The repair passes still have to run on one detailed route of their
-own.
+A second attempt removed those two nets' wires before routing. It got past
+20% of pass 0 (7,856 violations) and stopped about 7 minutes into the pass
+on a third pin, ``u_butterfly_unit/g_lane[1].u_lane/g_buffer[15].value[1]``
+(D), with the same error, and was ended there. The error recurs pin by
+pin, so the stage was not added to the flow, and the repair passes have to
+run within the detailed route that makes the first pass.
 
 6. Not run
 ==========
