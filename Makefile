@@ -138,7 +138,7 @@ export CORE_ASPECT      ?= 1.2
 export PLACE_DENSITY ?= 0.45
 export GPL_TIMING_DRIVEN ?= 1
 export MIN_ROUTING_LAYER := M2
-export MAX_ROUTING_LAYER := M7
+export MAX_ROUTING_LAYER := M6
 export SDC_FUNC  := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
 

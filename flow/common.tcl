@@ -48,13 +48,24 @@ proc read_flow_constraints {} {
 # With M8 and M9 gone, the derived stack has Pad right above M7 and no cut
 # layer between. For a guide on a rect-only or right-way-only layer, track
 # assignment takes the default via to the layer above, which M7 lacks, and
-# stops with a segmentation fault. The two M7 rules are lifted while the
-# detailed router runs and set back before the database is saved. The
-# router may then jog M7 in the wrong direction; the sign-off routing check
-# judges those shapes against the full rules.
+# stops with a segmentation fault. Signals and the clock therefore route on
+# M2 to M6 (MAX_ROUTING_LAYER), which has V6 above it, and M7 carries the
+# grid's straps only. Should the top routing layer have no cut layer above
+# it, its two rules are lifted while the detailed router runs and set back
+# before the database is saved; the router may then jog that layer in the
+# wrong direction, which the sign-off routing check judges against the full
+# rules (run 18, with signals on M7: 13,960 Rect_Only markers on M7).
+proc top_layer_has_cut_above {} {
+    set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+    set upper [$layer getUpperLayer]
+    return [expr {$upper ne "NULL" && [$upper getType] eq "CUT"}]
+}
+
 proc lift_top_layer_rules {} {
     set layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
     set ::top_layer_rules [list [$layer isRectOnly] [$layer isRightWayOnGridOnly]]
+    if {[top_layer_has_cut_above]} { return }
+    puts "lift_top_layer_rules: no cut layer above $::env(MAX_ROUTING_LAYER); its rect-only and right-way rules are lifted"
     $layer setRectOnly 0
     $layer setRightWayOnGridOnly 0
 }

@@ -40,6 +40,42 @@ foreach corner {slow fast} {
     }
 }
 
+# Pins over their slew limit at the slow corner, from the checker's report.
+# A line that names a violation and does not parse stops the stage.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow -no_line_splits
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![string match "*VIOLATED*" $line]} continue
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(-\S+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            error "eco: slew report line not parsed: $line"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+set slew_pins [slew_violators]
+puts "eco: [llength $slew_pins] pins over their slew limit at the slow corner"
+if {[llength $slew_pins]} { incr violations }
+
+# Faster Vt of the same footprint, or "" when there is none or the cell is a
+# flop, latch or clock gate.
+proc faster_vt {inst} {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} { return "" }
+    set name [$cell name]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} { return "" }
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavor]} { return "" }
+    foreach faster [expr {$flavor eq "R" ? {SL L} : {SL}}] {
+        if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_$faster]]} {
+            return ${base}_ASAP7_75t_$faster
+        }
+    }
+    return ""
+}
+
 # =============================================================================
 # Edit
 # =============================================================================
@@ -56,28 +92,30 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
         foreach end $ends {
             foreach pin [[$end path] pins] {
                 set inst [$pin instance]
-                if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} continue
-                if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst liberty_cell] name]]} continue
-                if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst liberty_cell] name] -> base flavor]} continue
-                dict set cells [get_full_name $inst] [list $base $flavor]
+                if {$inst eq "NULL"} continue
+                set faster [faster_vt $inst]
+                if {$faster ne ""} { dict set cells [get_full_name $inst] $faster }
+            }
+        }
+        # The drivers of pins over their slew limit take a faster Vt too.
+        foreach name [slew_violators] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+                set inst [$driver instance]
+                set faster [faster_vt $inst]
+                if {$faster ne ""} { dict set cells [get_full_name $inst] $faster }
             }
         }
         set count 0
-        dict for {name cell} $cells {
-            lassign $cell base flavor
-            foreach faster [expr {$flavor eq "R" ? {SL L} : {SL}}] {
-                if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_$faster]]} {
-                    replace_cell $name ${base}_ASAP7_75t_$faster
-                    incr count
-                    break
-                }
-            }
+        dict for {name faster} $cells {
+            replace_cell $name $faster
+            incr count
         }
         puts "eco: round $round, [llength $ends] endpoints, $count cells to a faster Vt"
         incr swapped $count
         if {$count == 0} break
     }
     puts "eco: $swapped cells to a faster Vt"
+    puts "eco: [llength [slew_violators]] pins over their slew limit at the slow corner after the swap"
     lappend summary [slack_summary "after Vt swap"]
     puts [vt_summary]
     save_stage
@@ -126,7 +164,7 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
     global_route -end_incremental
 
     lift_top_layer_rules
-    detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter $::env(ECO_DRT_END_ITERATION) -verbose 1
+    detailed_route -output_drc [file join $reports eco_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ECO_DRT_END_ITERATION) -verbose 1
     restore_top_layer_rules
     filler_placement $::env(FILL_CELLS)
     global_connect

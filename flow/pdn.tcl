@@ -20,13 +20,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.40  -offset 0.513
-# M7 straps are centred 5 + 10k um (VSS) and 10 + 10k um (VDD) from the core
-# origin, so that the supply feed lattices (VSS at 25 + 50i, VDD at 50 + 50i
-# in x) lie on them. The M6 and M7 widths were raised from 0.288 and 0.544 um
-# for the static drop, within the 30% track share (Power grid trials for the
-# static drop).
-add_pdn_stripe -grid core -layer M7 -width 1.152 -pitch 10.00 -offset 5.000  -nets VSS
-add_pdn_stripe -grid core -layer M7 -width 1.152 -pitch 10.00 -offset 10.000 -nets VDD
+# M7 straps: two of each net in every 10 um, VSS centred 2.5 and 5 + 10k um
+# and VDD 7.5 and 10 + 10k um from the core origin, so that the supply feed
+# lattices (VSS at 25 + 50i, VDD at 50 + 50i in x) lie on them. The width is
+# 0.608 um, the widest M7 that the kit's rules allow: at most 0.64 um
+# (M7.W.2), and not an even multiple of the 32 nm minimum (M7.W.3). Run 18's
+# single 1.152 um straps broke M7.W.2. M6 straps stay 0.416 um (Power grid
+# trials for the static drop).
+add_pdn_stripe -grid core -layer M7 -width 0.608 -pitch 10.00 -offset 2.500  -nets VSS
+add_pdn_stripe -grid core -layer M7 -width 0.608 -pitch 10.00 -offset 5.000  -nets VSS
+add_pdn_stripe -grid core -layer M7 -width 0.608 -pitch 10.00 -offset 7.500  -nets VDD
+add_pdn_stripe -grid core -layer M7 -width 0.608 -pitch 10.00 -offset 10.000 -nets VDD
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

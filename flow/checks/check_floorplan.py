@@ -28,6 +28,8 @@ HALO_UM = 2.0
 MAX_SLVT_SHARE = 0.25
 MAX_GRID_TRACK_SHARE = 0.30
 TOP_LAYER = "M7"
+# Signals and the clock route on M2 to M6; M7 carries the grid only.
+SIGNAL_TOP_LAYER = "M6"
 LEGAL_ORIENTATIONS = {"R0", "MY", "MX", "R180"}
 TOLERANCE_UM = 0.5
 
@@ -277,9 +279,11 @@ def check_pins(geometry, block, macros):
 def check_layers(geometry, block, tech):
     item(tech.findLayer("M8") is None and tech.findLayer("M9") is None, "technology has no M8 or M9")
     top = tech.findLayer(TOP_LAYER)
-    item(block.getMaxRoutingLayer() == top.getRoutingLevel(), "max routing layer",
-         f"level {block.getMaxRoutingLayer()}, {TOP_LAYER} is {top.getRoutingLevel()}")
+    signal_top = tech.findLayer(SIGNAL_TOP_LAYER)
+    item(block.getMaxRoutingLayer() == signal_top.getRoutingLevel(), "max signal routing layer",
+         f"level {block.getMaxRoutingLayer()}, {SIGNAL_TOP_LAYER} is {signal_top.getRoutingLevel()}")
     above = 0
+    signal_above = 0
     for net in block.getNets():
         for swire in net.getSWires():
             for box in swire.getWires():
@@ -303,14 +307,15 @@ def check_layers(geometry, block, tech):
                     layer = decoder.getVia().getTopLayer()
                 else:
                     layer = decoder.getLayer()
-                if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > top.getRoutingLevel():
-                    above += 1
+                if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > signal_top.getRoutingLevel():
+                    signal_above += 1
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 if box.getTechLayer().getRoutingLevel() > top.getRoutingLevel():
                     above += 1
     item(above == 0, "no shape above M7", f"{above} shapes")
+    item(signal_above == 0, f"no signal wire above {SIGNAL_TOP_LAYER}", f"{signal_above} wire segments or vias")
 
 
 def check_grid(geometry, block, tech):
