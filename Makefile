@@ -349,17 +349,24 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CONFIG       := signoff/yatton_idct.toml
 
-.PHONY: test test-function test-early
+.PHONY: test test-bench test-function test-early
 
+# The bench runs first and alone, so that its run time (40 s for all runs
+# together, by the specification) is measured on an otherwise idle machine;
+# beside the synthesis and the mutant runs it took 73 s (commit 9844789).
 test:
 	$(SIGNOFF) lock
 	$(MAKE) --no-print-directory model-test cases-check tolerance
+	$(MAKE) --no-print-directory test-bench
 	$(MAKE) --no-print-directory -j2 test-function ci
 	$(MAKE) --no-print-directory test-early
 	@echo "test: every step passed"
 
+test-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/ci-bench
+
 test-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 test-early: $(CI_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(CI_DB) --out build/signoff/ci-early

@@ -934,7 +934,17 @@ transpose stacks, because only M6 runs east to west over them.
 
 The grid uses M1 and M2 rails, M5 straps that also meet the macros' M4
 supply pins, and M6 and M7 straps, which take at most 30% of the M6 and M7
-tracks. Supply feeds are points on the M7 straps on a 50 um lattice for each
+tracks. M6 straps are 0.416 um wide in VDD and VSS pairs every 5.4 um. M7
+carries two straps of each net in every 10 um, 0.608 um wide: M7 may be no
+wider than 0.64 um and no even multiple of its 32 nm minimum width.
+
+Signals and the clock route on M2 to M6, and M7 carries the grid only. The
+derived stack has no cut layer above M7, and the detailed router cannot
+route M7 under its rect-only and right-way rules there; with those rules
+lifted while it ran (run 18), it bent signal and clock wires on M7 and the
+sign-off routing check failed M7's rect-only rule. M6 and below hold the
+signal wires that M7 carried before (about 5% of M7's tracks on run 18's
+global routes). Supply feeds are points on the M7 straps on a 50 um lattice for each
 net, with the VSS lattice offset from the VDD lattice by 25 um in x and y.
 Along x the core holds eight columns of one lattice and seven of the other,
 and along y seven rows and six. VSS takes the larger lattice. Its columns
@@ -948,8 +958,8 @@ given below in um from the core's lower left corner.
    Net   First feed   Feeds   M7 strap centres    Bands W and E    Bands S and N
                       (x, y)
    ====  ===========  ======  ==================  ===============  ===============
-   VSS   (25, 6.6)    8 x 7   5 + 10k             25.0, 2.0        6.6, 6.6
-   VDD   (50, 31.6)   7 x 6   10 + 10k            50.0, 27.0       31.6, 31.6
+   VSS   (25, 6.6)    8 x 7   2.5, 5 + 10k        25.0, 2.0        6.6, 6.6
+   VDD   (50, 31.6)   7 x 6   7.5, 10 + 10k       50.0, 27.0       31.6, 31.6
    ====  ===========  ======  ==================  ===============  ===============
 
 The static drop budget is 3% of the supply on each net, with 2.0 mW for each
