@@ -934,7 +934,7 @@ transpose stacks, because only M6 runs east to west over them.
 
 The grid uses M1 and M2 rails, M5 straps that also meet the macros' M4
 supply pins, and M6 and M7 straps, which take at most 30% of the M6 and M7
-tracks. M6 straps are 0.416 um wide in VDD and VSS pairs every 5.4 um. M7
+tracks. M6 straps are 0.416 um wide in VDD and VSS pairs every 4.32 um. M7
 carries two straps of each net in every 10 um, 0.608 um wide: M7 may be no
 wider than 0.64 um and no even multiple of its 32 nm minimum width.
 
