@@ -205,3 +205,61 @@ macros have typical views only. On trial C, run 18 with the estimated
 powers reads 0.09% lower on VDD and 0.37% lower on VSS than run 15 with the
 sign-off run's powers. No sign-off run has read the new lattice, and no
 routed run has used the swapped straps.
+
+5. Straps within M7's width rules
+=================================
+
+5.1 Method
+----------
+
+The sign-off DRC deck on run 18 flagged the 1.152 um M7 straps of trial C
+(75 M7.W.2 markers): the kit's deck allows M7 no wider than 0.64 um
+(M7.W.2) and no width that is an even multiple of the 32 nm minimum
+(M7.W.3), which leaves 0.608 um as the widest legal strap. pdngen allows M6
+widths of 0.032, 0.160, 0.288, 0.416 and 0.544 um only (PDN-0114 for
+0.480). The trials below give each net two M7 straps in every 10 um (VSS
+centred 2.5 and 5 + 10k um, VDD 7.5 and 10 + 10k um), so that lattice H's
+feeds stay on straps of their nets. They read run 18's placement with the
+estimated powers of section 4, through flow/ir_estimate.tcl.
+
+5.2 Trials
+----------
+
+.. table:: Static drop with straps of legal width (lattice H)
+
+   =====  =====================  ==================  ========  ========  ======  ======
+   Trial  M6 straps              M7 straps           M6 share  M7 share  VDD %   VSS %
+   =====  =====================  ==================  ========  ========  ======  ======
+   H      0.416 um, 5.40 um      1.152 um, 2 a net   18.7%     24.4%     2.40    1.62
+   Q1     0.416 um, 5.40 um      0.544 um, 4 a net   --        --        2.61    2.23
+   Q2     0.544 um, 5.40 um      0.544 um, 4 a net   --        --        3.67    2.15
+   Q3     0.544 um, 5.40 um      0.640 um, 4 a net   --        --        2.16    1.62
+   Q4     0.416 um, 5.40 um      0.608 um, 4 a net   18.7%     27.5%     2.49    1.97
+   Q5     0.544 um, 5.40 um      0.608 um, 4 a net   --        --        3.50    --
+   Q6     0.416 um, 4.32 um      0.608 um, 4 a net   23.5%     27.5%     2.21    1.62
+   =====  =====================  ==================  ========  ========  ======  ======
+
+"4 a net" means four straps in each 20 um, two of each net in every 10 um;
+widths are those of one strap and the M6 pitch is that of a VDD and VSS
+pair. Shares are the floorplan check's on the placement database of run 19
+(Q4 and Q6). Q3's 0.640 um straps break M7.W.3 and serve only as a
+reference. Every worst VDD node is the pixel store macro P2 at
+(370.8, 44.1) um; the worst VSS node is P0 or T2 in Q1, Q2 and Q4 and the
+luma store macro L1 in Q3 and Q6.
+
+The 0.544 um M6 reads worse than the 0.416 um M6 with 0.544 or 0.608 um M7
+straps (Q2 and Q5), and better with 0.640 um straps (Q3). The via count of
+each layer pair is the same in Q3, Q4 and Q5 (for VDD, 4,060 M5 to M6 and
+4,292 M6 to M7 vias); the cause was not traced, and no grid with the
+0.544 um M6 is used.
+
+5.3 Outcome
+-----------
+
+pdn.tcl builds Q6 from run 19 on: M6 pairs of 0.416 um straps every
+4.32 um (23.5% of M6's tracks) and four 0.608 um M7 straps in every 20 um
+(27.5% of M7's tracks). The estimate gives VDD 2.21% and VSS 1.62%. On
+run 18, the sign-off drop read 1.25 times this script's VDD figure and
+1.08 times its VSS figure (grid C, old lattices), a part of which is the
+sign-off power (155 mW) over the scaled 143 mW; by that ratio Q6 would read
+about 2.8% on VDD. These figures are estimates.
