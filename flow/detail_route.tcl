@@ -30,8 +30,7 @@ lift_top_layer_rules
 # find the clips that hold up each pass.
 set_debug_level DRT autotuner 1
 
-detailed_route -output_drc [file join $reports detail_route_drc.rpt] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+detailed_route -output_drc [file join $reports detail_route_drc.rpt] -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 restore_top_layer_rules
 
 save_stage

@@ -164,7 +164,7 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
     global_route -end_incremental
 
     lift_top_layer_rules
-    detailed_route -output_drc [file join $reports eco_drc.rpt] -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ECO_DRT_END_ITERATION) -verbose 1
+    detailed_route -output_drc [file join $reports eco_drc.rpt] -droute_end_iter $::env(ECO_DRT_END_ITERATION) -verbose 1
     restore_top_layer_rules
     filler_placement $::env(FILL_CELLS)
     global_connect
