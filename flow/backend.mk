@@ -82,6 +82,9 @@ export DRT_END_ITERATION ?= 20
 # its router took up the whole design and stopped on DRT-1231. ECO_REPAIR = 0
 # passes the final database through unchanged.
 export ECO_REPAIR ?= 1
+# ECO_REPAIR = 1 also moves one cell of each path that misses hold at the fast
+# corner to a slower Vt, where the setup slack at its output is at least this.
+export ECO_HOLD_SETUP_GUARD_PS ?= 40
 export ECO_DRT_END_ITERATION ?= 3
 
 # fill and stream
@@ -118,7 +121,7 @@ $(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_c
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION) $(MAX_ROUTING_LAYER)))
 $(eval $(call backend_stage,8_filled,flow/fill.tcl,$(BACK)/7_2_detail_route.odb,,$(FILL_CELLS)))
 $(eval $(call backend_stage,9_final,flow/final.tcl,$(BACK)/8_filled.odb,$(SDC_FUNC) $(RCX_RULES),))
-$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(BACK)/9_final.spef,$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_PASSES) $(REPAIR_TNS_PCT) $(ECO_REPAIR) $(ECO_DRT_END_ITERATION)))
+$(eval $(call backend_stage,eco,flow/eco.tcl,$(BACK)/9_final.odb,$(SDC_FUNC) $(RCX_RULES) $(BACK)/9_final.spef,$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_MAX_PASSES) $(REPAIR_TNS_PCT) $(ECO_REPAIR) $(ECO_DRT_END_ITERATION) $(ECO_HOLD_SETUP_GUARD_PS)))
 
 cts:          $(BACK)/6_1_cts.odb
 cts_repaired: $(BACK)/6_2_cts_repaired.odb

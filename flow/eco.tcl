@@ -56,6 +56,21 @@ proc slew_violators {} {
     }
     return $pins
 }
+# Slower Vt of the same footprint for hold, or "" when there is none or the
+# cell is a flop, latch or clock gate.
+proc slower_vt {inst} {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} { return "" }
+    set name [$cell name]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} { return "" }
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base flavor]} { return "" }
+    set slower [expr {$flavor eq "SL" ? "L" : "R"}]
+    if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_$slower]]} {
+        return ${base}_ASAP7_75t_$slower
+    }
+    return ""
+}
+
 set slew_pins [slew_violators]
 puts "eco: [llength $slew_pins] pins over their slew limit at the slow corner"
 if {[llength $slew_pins]} { incr violations }
@@ -115,6 +130,40 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
         if {$count == 0} break
     }
     puts "eco: $swapped cells to a faster Vt"
+
+    # Hold: on each path that misses hold at the fast corner, the logic cell
+    # with the most setup slack at its output moves to a slower Vt of the
+    # same footprint (SL to L, L to R), if that slack is at least
+    # ECO_HOLD_SETUP_GUARD_PS. One cell a path in each round.
+    set slowed 0
+    for {set round 0} {$round < 8} {incr round} {
+        set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max 0 -corner fast]
+        set cells {}
+        foreach end $ends {
+            set best ""
+            set best_slack -1e9
+            foreach pin [[$end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL" || ![$pin is_driver]} continue
+                set slower [slower_vt $inst]
+                if {$slower eq ""} continue
+                set slack [get_property $pin slack_max]
+                if {$slack eq "INF" || $slack > $best_slack} {
+                    set best_slack [expr {$slack eq "INF" ? 1e9 : $slack}]
+                    set best [list [get_full_name $inst] $slower]
+                }
+            }
+            if {$best ne "" && $best_slack >= $::env(ECO_HOLD_SETUP_GUARD_PS) / 1000.0} {
+                dict set cells {*}$best
+            }
+        }
+        dict for {name slower} $cells { replace_cell $name $slower }
+        puts "eco: hold round $round, [llength $ends] endpoints, [dict size $cells] cells to a slower Vt"
+        incr slowed [dict size $cells]
+        if {[dict size $cells] == 0} break
+    }
+    puts "eco: $slowed cells to a slower Vt for hold"
     puts "eco: [llength [slew_violators]] pins over their slew limit at the slow corner after the swap"
     lappend summary [slack_summary "after Vt swap"]
     puts [vt_summary]

@@ -129,12 +129,15 @@ and 350 ps. Its detailed routing ended its first pass after 175 minutes
 with 71,145 violations and was stopped in the next; no routed database, GDS
 or whole sign-off run exists yet.
 
-The detailed router needs one workaround. With M8 and M9 removed, the Pad
-layer sits right above M7 with no cut layer between, and the router's track
-assignment stops with a segmentation fault on any M7 guide, because it
-looks up the via to the layer above. M7's rect-only and right-way rules are
-lifted in the database while the router runs and set back before the
-database is saved (flow/common.tcl).
+With M8 and M9 removed, the Pad layer sits right above M7 with no cut
+layer between, and the detailed router's track assignment stops with a
+segmentation fault on any M7 guide, because it looks up the via to the
+layer above. Runs 13 to 18 lifted M7's rect-only and right-way rules in the
+database while the router ran, and the router then bent wires on M7 that
+the sign-off routing and DRC checks fail. From run 19 on, signals and the
+clock route on M2 to M6 and M7 carries only the grid's straps
+(flow/common.tcl, specification section 10.3); the rules are lifted only if
+the top routing layer has no cut layer above it, which M6 has.
 
 Run 14 (commit c8981b8) repeated run 13 with the detailed router set to
 its first pass alone (the router counts its passes from 0). Every stage to
