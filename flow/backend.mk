@@ -82,9 +82,12 @@ export DRT_END_ITERATION ?= 20
 # its router took up the whole design and stopped on DRT-1231. ECO_REPAIR = 0
 # passes the final database through unchanged.
 export ECO_REPAIR ?= 1
-# ECO_REPAIR = 1 also moves one cell of each path that misses hold at the fast
-# corner to a slower Vt, where the setup slack at its output is at least this.
-export ECO_HOLD_SETUP_GUARD_PS ?= 40
+# ECO_REPAIR = 1 can also move one cell of each path that misses hold at the
+# fast corner to a slower Vt, where the setup slack through it is at least
+# ECO_HOLD_SETUP_GUARD_PS. It is off: on run 19 OpenSTA stopped in that
+# search (signal 6 with get_property slack_max, signal 11 with a search
+# through each pin), and the cause has not been traced.
+export ECO_HOLD_SETUP_GUARD_PS ?= off
 export ECO_DRT_END_ITERATION ?= 3
 
 # fill and stream

@@ -136,7 +136,7 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
     # same footprint (SL to L, L to R), if that slack is at least
     # ECO_HOLD_SETUP_GUARD_PS. One cell a path in each round.
     set slowed 0
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 8 && $::env(ECO_HOLD_SETUP_GUARD_PS) ne "off"} {incr round} {
         set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max 0 -corner fast]
         set cells {}
@@ -148,13 +148,16 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
                 if {$inst eq "NULL" || ![$pin is_driver]} continue
                 set slower [slower_vt $inst]
                 if {$slower eq ""} continue
-                set slack [get_property $pin slack_max]
-                if {$slack eq "INF" || $slack > $best_slack} {
-                    set best_slack [expr {$slack eq "INF" ? 1e9 : $slack}]
+                # get_property slack_max on these pins aborted OpenSTA (run 19)
+                set through [find_timing_paths -path_delay max -through $pin -corner slow \
+                    -group_path_count 1 -endpoint_path_count 1]
+                set slack [expr {[llength $through] ? [sta::time_sta_ui [[lindex $through 0] slack]] : 1e9}]
+                if {$slack > $best_slack} {
+                    set best_slack $slack
                     set best [list [get_full_name $inst] $slower]
                 }
             }
-            if {$best ne "" && $best_slack >= $::env(ECO_HOLD_SETUP_GUARD_PS) / 1000.0} {
+            if {$best ne "" && $best_slack >= $::env(ECO_HOLD_SETUP_GUARD_PS)} {
                 dict set cells {*}$best
             }
         }
