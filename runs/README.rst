@@ -66,6 +66,9 @@ Cell area excludes the 19 macros (40,563 um2).
    18   new synthesis, parted banks,  detailed route  +0.6      0.0           +3.9      0         0       205,535     32,050
         repair at global route, Vt    (9 passes),
         swap ECO                      ECO, GDS
+   19   signals on M2 to M6, M7       detailed route  +1.5      0.0           -6.8      0         0       206,524     32,131
+        straps 0.608 um, tree trial   (8 passes),
+        E, Vt swap ECO                ECO, GDS
    ===  ============================  ==============  ========  ============  ========  ========  ======  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
@@ -139,6 +142,16 @@ violation after nine passes in 78 minutes. Its WNS, TNS and hold are the
 ECO stage's report after the Vt swap; before it the final stage read
 -29.8 ps (18_routed.rst). Its DRC column is the router's count; the
 sign-off figures are in the same record.
+
+Run 19 takes run 18's synthesis through the back end again with signals
+and the clock on M2 to M6, M7 left to four 0.608 um straps in every 20 um,
+M6 pairs every 4.32 um, feed lattice H and clock tree trial E (flow of
+commits ``b83b175`` to ``6aa9b9e``, 19_routed.rst). The router ended with
+no violation after eight passes in 79 minutes, with no wire on M7. Its WNS,
+TNS and hold are the ECO stage's report after the Vt swap; before it the
+final stage read -37.7 ps, and hold at the fast corner misses by 6.8 ps on
+the extracted wires. Its area is the final stage's (72,694 um2 with the
+macros).
 
 Runs 01 to 04 used the RTL of commit ``2f8910c`` or earlier. Run 05 took
 run 04's placed database through the clock tree, scan stitching, hold repair
