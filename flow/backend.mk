@@ -84,9 +84,10 @@ export DRT_END_ITERATION ?= 20
 export ECO_REPAIR ?= 1
 # ECO_REPAIR = 1 can also move one cell of each path that misses hold at the
 # fast corner to a slower Vt, where the setup slack through it is at least
-# ECO_HOLD_SETUP_GUARD_PS. It is off: on run 19 OpenSTA stopped in that
-# search (signal 6 with get_property slack_max, signal 11 with a search
-# through each pin), and the cause has not been traced.
+# ECO_HOLD_SETUP_GUARD_PS. It is off, as in run 19's GDS: there the step
+# first stopped OpenSTA (a path end kept across a later search), and once
+# mended it moved 6 cells and left hold at -6.8 ps (TNS -103.4 to -86.8 ps),
+# since most failing paths have no data cell with a slower Vt.
 export ECO_HOLD_SETUP_GUARD_PS ?= off
 export ECO_DRT_END_ITERATION ?= 3
 

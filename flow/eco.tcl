@@ -71,6 +71,19 @@ proc slower_vt {inst} {
     return ""
 }
 
+# Driver pins of a path's data part, from the endpoint back to the launching
+# register; the clock network behind it is left out.
+proc data_drivers {end} {
+    set drivers {}
+    foreach pin [lrange [[$end path] pins] 1 end] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} break
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst liberty_cell] name]]} break
+        if {[$pin is_driver]} { lappend drivers $pin }
+    }
+    return $drivers
+}
+
 set slew_pins [slew_violators]
 puts "eco: [llength $slew_pins] pins over their slew limit at the slow corner"
 if {[llength $slew_pins]} { incr violations }
@@ -131,29 +144,37 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
     }
     puts "eco: $swapped cells to a faster Vt"
 
-    # Hold: on each path that misses hold at the fast corner, the logic cell
-    # with the most setup slack at its output moves to a slower Vt of the
+    # Hold: on each path that misses hold at the fast corner, the data path
+    # cell with the most setup slack through it moves to a slower Vt of the
     # same footprint (SL to L, L to R), if that slack is at least
-    # ECO_HOLD_SETUP_GUARD_PS. One cell a path in each round.
+    # ECO_HOLD_SETUP_GUARD_PS. One cell a path in each round. A path's pins
+    # are read before any other search: a path end dies with the next one
+    # (OpenSTA stopped in Path::vertex on run 19 when it was kept).
     set slowed 0
     for {set round 0} {$round < 8 && $::env(ECO_HOLD_SETUP_GUARD_PS) ne "off"} {incr round} {
         set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max 0 -corner fast]
-        set cells {}
+        set candidates {}
         foreach end $ends {
+            lappend candidates [lmap pin [data_drivers $end] { get_full_name $pin }]
+        }
+        set cells {}
+        array unset slack_of
+        foreach names $candidates {
             set best ""
             set best_slack -1e9
-            foreach pin [[$end path] pins] {
+            foreach name $names {
+                set pin [get_pins $name]
                 set inst [$pin instance]
-                if {$inst eq "NULL" || ![$pin is_driver]} continue
                 set slower [slower_vt $inst]
                 if {$slower eq ""} continue
-                # get_property slack_max on these pins aborted OpenSTA (run 19)
-                set through [find_timing_paths -path_delay max -through $pin -corner slow \
-                    -group_path_count 1 -endpoint_path_count 1]
-                set slack [expr {[llength $through] ? [sta::time_sta_ui [[lindex $through 0] slack]] : 1e9}]
-                if {$slack > $best_slack} {
-                    set best_slack $slack
+                if {![info exists slack_of($name)]} {
+                    set through [find_timing_paths -path_delay max -through $pin -corner slow \
+                        -group_path_count 1 -endpoint_path_count 1]
+                    set slack_of($name) [expr {[llength $through] ? [sta::time_sta_ui [[lindex $through 0] slack]] : 1e9}]
+                }
+                if {$slack_of($name) > $best_slack} {
+                    set best_slack $slack_of($name)
                     set best [list [get_full_name $inst] $slower]
                 }
             }

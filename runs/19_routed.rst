@@ -128,13 +128,20 @@ cells went from 2.1% to 2.5% of 206,524.
 
 Hold misses at the fast corner on the extracted wires by 6.8 ps (TNS
 -0.10 ns), where run 18 met it (+3.9 ps). A hold step was added to the Vt
-swap ECO: on each path that misses hold, the logic cell with the most setup
-slack moves to a slower Vt of the same footprint. In both of its forms
-OpenSTA stopped in the search that reads the setup slack through each cell
-(signal 6 when reading the pin property ``slack_max``, signal 11 with a
-search through each pin), so the step is off by default
-(``ECO_HOLD_SETUP_GUARD_PS = off``, commit ``6aa9b9e``) and the GDS of run
-19 comes from the setup swap alone. The cause of the stops was not traced.
+swap ECO: on each path that misses hold, the data path cell with the most
+setup slack through it moves to a slower Vt of the same footprint. Its
+first two forms stopped OpenSTA (signal 6, then signal 11), so the GDS of
+run 19 comes from the setup swap alone (``ECO_HOLD_SETUP_GUARD_PS = off``,
+commit ``6aa9b9e``). A script that loads the ECO database as eco.tcl does
+showed the cause: a path end read after a later search stops OpenSTA in
+``Path::vertex``, and the first forms also took clock buffers behind the
+launching register as candidates. With every path's pins read before any
+other search and only the data part of each path taken (eco.tcl as now
+committed, still off by default), that script moved 6 cells in one round;
+hold stayed at -6.8 ps at the fast corner and its TNS went from -103.4 to
+-86.8 ps, with setup unchanged. Of the 67 failing endpoints, most have no
+data path cell with a slower Vt, so the miss needs delay cells and a
+routing ECO.
 
 While the ECO stage first ran, eco.tcl was edited on disk. OpenROAD reads
 its script as it runs, so it went on into the edited file's text at the old
