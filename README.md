@@ -11,9 +11,11 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 
 ![Layout](runs/layout_routed.png)
 
-Routed layout of run 18 (RTL of commit 05d504c, flow of commit 4c4d2eb),
-drawn from its GDS by flow/gds_image.py at 0.38 um per pixel: M2 to M7, with
-the power straps over the whole core. The memory macros have no layout in
+Routed layout of run 19 (RTL of commit 05d504c, flow of commit 6aa9b9e),
+drawn from its GDS by flow/gds_image.py at 0.38 um per pixel: M2 blue, M3
+green, M4 yellow, M5 orange, M6 magenta (dotted), M7 grey (coarsely dotted,
+grid straps only). M6 is the only layer that runs east to west over the
+macros, which fill the south and middle of the core. The memory macros have no layout in
 the kit and stand as black boxes. The placed layout of run 14 is
 runs/layout_placed.png.
 
@@ -44,8 +46,8 @@ crosses a macro is an estimate as well.
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
 | Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 178,2xx by the sign-off count on run 18 (1.782e+05, buffers and ties aside), 205,535 placed cells after the ECO; 178,020 on run 15 | `signoff run --only size` on run 18; run 15 |
 | SLVT share | <= 25% of cells | 2.4% after the Vt swap ECO of run 18 (2.1% after its tree stage) | run 18 |
-| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; grid 18.7% of M6 and 24.4% of M7 tracks since commit 183f8b6; its 1.152 um M7 straps exceed M7's 0.64 um maximum width (75 M7.W.2 markers on run 18) | flow/derive_platform.py, flow/checks, sign-off drc on run 18 |
-| Global routing | no overflow | 0 after repair on the global routes | run 18 |
+| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; signals and clock on M2 to M6 and no signal wire on M7 (run 19); grid 23.5% of M6 and 27.5% of M7 tracks, M7 straps 0.608 um (commits b83b175, ad86875) | flow/derive_platform.py, project floorplan check on run 19's ECO database |
+| Global routing | no overflow | 0 (run 19; M5 24.8%, M6 24.5% used) | run 19 |
 | Detailed routing | no violation | 0 in the router's own count after nine passes (78 min on 12 threads, peak 47.1 GB); sign-off finds no short and no open net, and fails only M7's rect-only rule (13,960) and enclosure rule (23), from the lifted M7 rules | run 18, `signoff run --only routing,drc,lvs` |
 | Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps, gated branch spread <= 30 ps, macros 20 to 60 ps ahead (project limits) | on run 18's extracted wires: insertion 369.6 to 462.7 ps, skew 93.1 ps, branch means 369.7 to 446.3 ps; 13 of 19 macros in their window, the luma store macros 73.2 to 101.4 ps ahead, W6 68.2 ps and P2 65.0 ps; sign-off clock slew at TT 97.6 ps against 60 ps (67 of 31,631 clock pins over) | run 18, `make clock_check`; runs/18_clock_tree.rst for the tree now in the flow (trial E, not yet routed) |
 | Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs took 33.9 s together beside a one-thread extraction (commit a8104ec), 39.5 s and 44.2 s beside the detailed router, and 73 s in a CI run of commit 9844789 beside seven other check jobs and three sign-off runs | `signoff run --only lock,design,bench` |
