@@ -174,3 +174,49 @@ Trial E brings the luma store and pixel store macros into their windows on
 the routed wires and lowers the insertion by about 35 ps, but three weight
 store macros are now too close to their registers and the skew grew by
 12.4 ps.
+
+6. Sign-off checks
+==================
+
+The sign-off command ran on run 19's ECO database and GDS in groups, each
+in a folder of its own (``signoff run signoff/yatton_idct.toml --only
+CHECKS -j 4 --out DIR``), three groups side by side.
+
+.. table:: Sign-off checks on run 19
+
+   ==========  ============  ==========================================================
+   Check       Verdict       Finding
+   ==========  ============  ==========================================================
+   lvs         PASS          7 of 7 items (metal and vias traced to the cells' pins;
+                             the kit has no LVS deck)
+   routing     PASS          every item of the check itself; the run failed only its
+                             pending row, under which nothing failed any more (run 18:
+                             13,960 Rect_Only and 23 enclosure markers on M7)
+   rtl         PASS          7 of 7 items, with scan_en = 0; 32 of 96,711 compare
+                             points rest on 20,000 random cycles
+   corners     PASS          11 of 11 items
+   parasitics  PASS          3 of 3 items
+   size        OPEN          1.782e+05 cells against 150,000 (as run 18)
+   slack       FAIL          34 of 36 items; hold at FF -0.684 ps at one of 67,415
+                             endpoints (write_data_q[21] to wd_in[21] of weight store
+                             macro W3) in func and shift; setup +8.7 ps at SS,
+                             +134.0 ps at TT, +142.0 ps at FF; hold +22.7 ps at SS and
+                             +14.3 ps at TT
+   electrical  OPEN          9 of 13 items; 3 pins over the 320 ps slew limit at SS
+                             (up to 343.3 ps, A1 pins in butterfly lane 3) and the
+                             same 3 at TT (320.9 ps), in func and shift
+   ==========  ============  ==========================================================
+
+The routing check finds no violation of the technology LEF's rules, no
+open and no short on run 19, so its pending row was removed. The slack
+check had no pending row for hold, since run 18 met it; one is added. The
+hold miss sits where the clock check finds the weight store macros W2, W3
+and W6 clocked only 10.7 to 18.0 ps ahead of their registers.
+
+The timing group was stopped by mistake (a wrong process number) while its
+clocks check was still running, after slack, electrical, corners and
+parasitics had reported; clocks was started again on its own. The layout
+group was stopped after its lvs and routing checks had reported, and drc
+was started again on its own with ten jobs, since it had read only 87 of
+its 250 windows in 46 minutes with four. The ir check (with size and rtl)
+started with the other groups; it took 2 h 7 min on run 18.
