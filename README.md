@@ -20,15 +20,16 @@ the kit and stand as black boxes. The placed layout of run 14 is
 runs/layout_placed.png.
 
 The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check. Run 18 is the first run to route with no
-violation in the router's own count (nine passes, 78 minutes on 12
-threads). Sign-off checks on run 18 pass LVS and the RTL comparison, and
-pass slack after the Vt swap ECO (+9.3 ps of setup at the slow corner),
-with hold met at every corner. Routing fails only on M7, and DRC on M7 and three V1 corner spacings: the router
-needs M7's rect-only rule lifted in the derived seven-layer stack, and the
-grid's widened M7 straps exceed M7's maximum width. Size, the static drop,
-the clock tree limits and one slew pin stay open (signoff/pending and
-runs/18_routed.rst).
+bars and the mutant check. Run 19 routes signals and the clock on M2 to M6,
+with M7 left to the grid, and ends with no violation in the router's own
+count after eight passes (79 minutes on 12 threads). Sign-off checks on
+run 19 pass LVS, routing (no rule violation, open or short), the RTL
+comparison, corners and parasitics. Setup passes at every corner after the
+Vt swap ECO (+8.7 ps at the slow corner); hold misses by 0.684 ps at one
+weight store write data pin at the fast corner. Three slew pins, size, the
+clock tree limits, the clock slew at TT and utilization stay open; DRC, the
+static drop and the clock checks had not reported on run 19 when these
+figures were written (signoff/pending and runs/19_routed.rst).
 
 ## Targets and results
 
@@ -40,22 +41,22 @@ crosses a macro is an estimate as well.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | sign-off on run 18 before the ECO: -1.8 ps at one of 67,429 endpoints (func, SS); after the Vt swap ECO the slack check passes: +9.3 ps at SS, +80.8 ps at TT and +83.6 ps at FF in func. Flow's own report on the extracted wires: -29.8 ps (TNS -0.35 ns) before and +0.6 ps after the ECO; +0.8 ps at global routing after repair (estimate) | `signoff run --only slack,clocks,electrical` on run 18 (flow of commit 4c4d2eb), runs/18_routed.rst |
-| Hold at FF | slack >= 0 | sign-off on run 18 before and after the ECO: every hold item passes in both modes at SS, TT and FF (worst +5.8 ps at FF); flow's report +3.9 ps at FF, unchanged by the ECO | run 18, as above |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | sign-off on run 19 after the Vt swap ECO: +8.7 ps at SS, +134.0 ps at TT, +142.0 ps at FF (func and shift); flow's own report -37.7 ps before and +1.5 ps after the ECO (738 cells). Run 18: sign-off before the ECO: -1.8 ps at one of 67,429 endpoints (func, SS); after the Vt swap ECO the slack check passes: +9.3 ps at SS, +80.8 ps at TT and +83.6 ps at FF in func. Flow's own report on the extracted wires: -29.8 ps (TNS -0.35 ns) before and +0.6 ps after the ECO; +0.8 ps at global routing after repair (estimate) | `signoff run --only slack,clocks,electrical` on run 18 (flow of commit 4c4d2eb), runs/18_routed.rst |
+| Hold at FF | slack >= 0 | sign-off on run 19: -0.684 ps at one of 67,415 endpoints (W3 write data pin), +22.7 ps at SS, +14.3 ps at TT; flow's report -6.8 ps at FF (67 endpoints). Run 18: sign-off before and after the ECO: every hold item passes in both modes at SS, TT and FF (worst +5.8 ps at FF); flow's report +3.9 ps at FF, unchanged by the ECO | run 18, as above |
 | Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
-| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 178,2xx by the sign-off count on run 18 (1.782e+05, buffers and ties aside), 205,535 placed cells after the ECO; 178,020 on run 15 | `signoff run --only size` on run 18; run 15 |
-| SLVT share | <= 25% of cells | 2.4% after the Vt swap ECO of run 18 (2.1% after its tree stage) | run 18 |
+| Cells | about 50,000 (plan), 150,000 (sign-off size bar) | 1.782e+05 by the sign-off count on run 19 (buffers and ties aside, as on run 18), 206,524 placed cells after the ECO | `signoff run --only size` on run 19 |
+| SLVT share | <= 25% of cells | 2.5% after the Vt swap ECO of run 19 (2.1% after its tree stage) | run 19, project floorplan check |
 | Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; signals and clock on M2 to M6 and no signal wire on M7 (run 19); grid 23.5% of M6 and 27.5% of M7 tracks, M7 straps 0.608 um (commits b83b175, ad86875) | flow/derive_platform.py, project floorplan check on run 19's ECO database |
 | Global routing | no overflow | 0 (run 19; M5 24.8%, M6 24.5% used) | run 19 |
-| Detailed routing | no violation | 0 in the router's own count after nine passes (78 min on 12 threads, peak 47.1 GB); sign-off finds no short and no open net, and fails only M7's rect-only rule (13,960) and enclosure rule (23), from the lifted M7 rules | run 18, `signoff run --only routing,drc,lvs` |
-| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps, gated branch spread <= 30 ps, macros 20 to 60 ps ahead (project limits) | on run 18's extracted wires: insertion 369.6 to 462.7 ps, skew 93.1 ps, branch means 369.7 to 446.3 ps; 13 of 19 macros in their window, the luma store macros 73.2 to 101.4 ps ahead, W6 68.2 ps and P2 65.0 ps; sign-off clock slew at TT 97.6 ps against 60 ps (67 of 31,631 clock pins over) | run 18, `make clock_check`; runs/18_clock_tree.rst for the tree now in the flow (trial E, not yet routed) |
+| Detailed routing | no violation | 0 in the router's own count after eight passes (79 min on 12 threads, peak 47.8 GB), no wire on M7; sign-off routing passes every item (no rule violation, open or short), LVS passes | run 19, `signoff run --only routing,drc,lvs` |
+| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps, gated branch spread <= 30 ps, macros 20 to 60 ps ahead (project limits) | on run 19's extracted wires (tree trial E): insertion 326.2 to 431.7 ps, skew 105.5 ps, branch means 331.3 to 420.9 ps; 16 of 19 macros in their window, W2, W3 and W6 only 15.6, 18.0 and 10.7 ps ahead; sign-off clock slew at TT on run 18: 97.6 ps against 60 ps (67 pins), not yet read on run 19 | run 19, `make clock_check`; runs/19_routed.rst |
 | Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs took 33.9 s together beside a one-thread extraction (commit a8104ec), 39.5 s and 44.2 s beside the detailed router, and 73 s in a CI run of commit 9844789 beside seven other check jobs and three sign-off runs | `signoff run --only lock,design,bench` |
 | Gate-level simulation | every bench run on both netlists, four starts each | every run passes on the synthesized netlist and on run 15's final netlist; not run on run 18 | whole sign-off run on run 15, commit a8104ec |
 | Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
 | Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
-| Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | sign-off on run 15: VDD 3.036%, VSS 3.992% at 143.0 mW (estimate, typical macro views); sign-off on run 18 (grid of commit 183f8b6, old lattices): VDD 2.67%, VSS 3.547% (24.8 mV at (355.3, 21.6), south-east corner) at 155 mW (estimate, typical macro views); with the feed lattices of commit 828be94 and the straps of commit 183f8b6, VDD 2.40% and VSS 1.62% by flow/ir_estimate.tcl on run 18's placement with estimated powers (estimate, not sign-off) | runs/grid_ir.rst |
-| Sign-off | SIGNOFF PASS | not signed off. Run 18, checks run one group at a time: lvs, rtl and (on the ECO database) slack pass; size, routing, drc, electrical (one pin), clocks (clock slew at TT) and ir (VSS 3.547%) open; the function checks pass in CI on commit 9844789. The last whole run (run 15) ended SIGNOFF FAIL | runs/18_routed.rst, runs/15_routed.rst |
+| Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | sign-off on run 18 (1.152 um M7 straps, old lattices, 155 mW): VDD 2.67%, VSS 3.547% (estimate, typical macro views); run 19's grid (four 0.608 um M7 straps in 20 um, M6 pairs every 4.32 um, lattice H): VDD 2.21%, VSS 1.62% by flow/ir_estimate.tcl on run 18's placement with estimated powers (estimate, not sign-off); no sign-off figure on run 19 yet | runs/grid_ir.rst |
+| Sign-off | SIGNOFF PASS | not signed off. Run 19, checks run by groups: lvs, routing, rtl, corners and parasitics pass; slack fails on hold at FF (-0.684 ps, one endpoint); size and electrical (3 pins) open; drc, ir and clocks had not reported when this table was written; the function checks pass in CI on commit 9844789. The last whole run (run 15) ended SIGNOFF FAIL | runs/19_routed.rst, runs/18_routed.rst, runs/15_routed.rst |
 
 ## Using the repository
 
@@ -252,6 +253,21 @@ macro through two buffers and sizes its cluster buffers to their
 registers' arrival (trial E, runs/18_clock_tree.rst), which brings every
 macro into its window on the global routes; insertion, skew and the gated
 branch spread still miss there.
+
+Run 19 takes run 18's synthesis through the back end with signals and the
+clock on M2 to M6, M7 left to the grid, four 0.608 um M7 straps in every
+20 um (M7's widest legal strap), M6 pairs every 4.32 um, the new feed
+lattices and clock tree trial E (runs/19_routed.rst). Global routing had no
+overflow but read -231.0 ps before its repair (+0.4 ps after). The router
+ended with no violation after eight passes and left M7 untouched. The
+sign-off routing check now passes, with LVS and the RTL comparison. After
+the Vt swap ECO setup passes at every corner (+8.7 ps at the slow corner),
+and hold misses by 0.684 ps at one write data pin of weight store macro W3,
+one of the three weight store macros that the tree clocks less than 20 ps
+ahead of their registers. A hold step for the ECO that moves data path
+cells to a slower Vt is in eco.tcl, off by default: on run 19 it found
+only 6 cells to move, so that miss needs delay cells and a routing ECO, or a
+tree that clocks those macros earlier.
 
 Every open item stands in signoff/pending with its figure. The bench's run
 time is a row of its own there, because the sign-off command's bench check
