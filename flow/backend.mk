@@ -82,13 +82,13 @@ export DRT_END_ITERATION ?= 20
 # its router took up the whole design and stopped on DRT-1231. ECO_REPAIR = 0
 # passes the final database through unchanged.
 export ECO_REPAIR ?= 1
-# ECO_REPAIR = 1 can also move one cell of each path that misses hold at the
-# fast corner to a slower Vt, where the setup slack through it is at least
-# ECO_HOLD_SETUP_GUARD_PS. It is off, as in run 19's GDS: there the step
-# first stopped OpenSTA (a path end kept across a later search), and once
-# mended it moved 6 cells and left hold at -6.8 ps (TNS -103.4 to -86.8 ps),
-# since most failing paths have no data cell with a slower Vt.
-export ECO_HOLD_SETUP_GUARD_PS ?= off
+# ECO_REPAIR = 1 also moves one cell of each path that misses hold at the
+# fast corner, a data path cell or the launching flop, to a slower Vt, where
+# the setup slack through it (and at a flop's D pin) is at least
+# ECO_HOLD_SETUP_GUARD_PS; "off" skips it. On run 19 it moved 77 cells in
+# two rounds and took hold at the fast corner from -6.8 to 0.0 ps in the
+# flow's report, with setup unchanged.
+export ECO_HOLD_SETUP_GUARD_PS ?= 40
 export ECO_DRT_END_ITERATION ?= 3
 
 # fill and stream

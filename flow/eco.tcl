@@ -71,6 +71,25 @@ proc slower_vt {inst} {
     return ""
 }
 
+# Output pin of the register that launches a path, or "".
+proc launch_flop {end} {
+    foreach pin [lrange [[$end path] pins] 1 end] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} { return "" }
+        if {[regexp {^(SDF|DFF)} [[$inst liberty_cell] name]] && [$pin is_driver]} { return [get_full_name $pin] }
+    }
+    return ""
+}
+
+# Slower Vt of the same footprint for a flop, or "".
+proc flop_slower_vt {inst} {
+    set name [[$inst liberty_cell] name]
+    if {![regexp {^((SDF|DFF).*)_ASAP7_75t_(SL|L)$} $name -> base kind flavor]} { return "" }
+    set slower [expr {$flavor eq "SL" ? "L" : "R"}]
+    if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_$slower]]} { return ${base}_ASAP7_75t_$slower }
+    return ""
+}
+
 # Driver pins of a path's data part, from the endpoint back to the launching
 # register; the clock network behind it is left out.
 proc data_drivers {end} {
@@ -145,8 +164,8 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
     puts "eco: $swapped cells to a faster Vt"
 
     # Hold: on each path that misses hold at the fast corner, the data path
-    # cell with the most setup slack through it moves to a slower Vt of the
-    # same footprint (SL to L, L to R), if that slack is at least
+    # cell or launching flop with the most setup slack through it moves to a
+    # slower Vt of the same footprint (SL to L, L to R), if that slack is at least
     # ECO_HOLD_SETUP_GUARD_PS. One cell a path in each round. A path's pins
     # are read before any other search: a path end dies with the next one
     # (OpenSTA stopped in Path::vertex on run 19 when it was kept).
@@ -156,7 +175,8 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
             -endpoint_path_count 1 -slack_max 0 -corner fast]
         set candidates {}
         foreach end $ends {
-            lappend candidates [lmap pin [data_drivers $end] { get_full_name $pin }]
+            lappend candidates [concat [lmap pin [data_drivers $end] { get_full_name $pin }] \
+                [list [launch_flop $end]]]
         }
         set cells {}
         array unset slack_of
@@ -164,9 +184,23 @@ if {$violations && $::env(ECO_REPAIR) == 1} {
             set best ""
             set best_slack -1e9
             foreach name $names {
+                if {$name eq ""} continue
                 set pin [get_pins $name]
                 set inst [$pin instance]
                 set slower [slower_vt $inst]
+                # The launching flop is a candidate too (most of run 19's
+                # misses had no data cell to slow); it also ends paths, so
+                # the setup slack at its D pin needs the same guard.
+                if {$slower eq ""} {
+                    set slower [flop_slower_vt $inst]
+                    foreach dpin [get_pins -quiet [get_full_name $inst]/D] {
+                        set to [find_timing_paths -path_delay max -to $dpin -corner slow \
+                            -group_path_count 1 -endpoint_path_count 1]
+                        if {[llength $to] && [sta::time_sta_ui [[lindex $to 0] slack]] < $::env(ECO_HOLD_SETUP_GUARD_PS)} {
+                            set slower ""
+                        }
+                    }
+                }
                 if {$slower eq ""} continue
                 if {![info exists slack_of($name)]} {
                     set through [find_timing_paths -path_delay max -through $pin -corner slow \
