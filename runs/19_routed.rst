@@ -50,7 +50,7 @@ estimate came in 0.28 points lower on VDD, and restarted from the grid.
    7_2_detail_route    5,316
    8_filled            21
    9_final             365
-   eco                 about 360
+   eco                 about 360 (each of three runs)
    gds                 32
    ==================  ========
 
@@ -117,7 +117,9 @@ M7: the router's wire lengths are M2 273,858, M3 566,378, M4 548,024, M5
    Database        Setup WNS ps  Setup TNS ns  Hold WNS ps   Hold TNS ns
    ==============  ============  ============  ============  ============
    final           -37.7         -2.54         -6.8          -0.10
-   Vt swap ECO     +1.5          0.00          -6.8          -0.10
+   setup swap      +1.5          0.00          -6.8          -0.10
+   setup and hold  +1.5          0.00          0.0           0.00
+   swaps
    ==============  ============  ============  ============  ============
 
 One round of the Vt swap moved 738 cells (379 endpoints) and a second found
@@ -128,20 +130,22 @@ cells went from 2.1% to 2.5% of 206,524.
 
 Hold misses at the fast corner on the extracted wires by 6.8 ps (TNS
 -0.10 ns), where run 18 met it (+3.9 ps). A hold step was added to the Vt
-swap ECO: on each path that misses hold, the data path cell with the most
-setup slack through it moves to a slower Vt of the same footprint. Its
-first two forms stopped OpenSTA (signal 6, then signal 11), so the GDS of
-run 19 comes from the setup swap alone (``ECO_HOLD_SETUP_GUARD_PS = off``,
-commit ``6aa9b9e``). A script that loads the ECO database as eco.tcl does
-showed the cause: a path end read after a later search stops OpenSTA in
-``Path::vertex``, and the first forms also took clock buffers behind the
+swap ECO: on each path that misses hold, one cell moves to a slower Vt of
+the same footprint where the setup slack through it is at least 40 ps. Its
+first two forms stopped OpenSTA (signal 6, then signal 11), and the first
+GDS of run 19 came from the setup swap alone (commit ``6aa9b9e``, hold step
+off). A script that loads the ECO database as eco.tcl does showed the
+cause: a path end read after a later search stops OpenSTA in
+``Path::vertex``; the first forms also took clock buffers behind the
 launching register as candidates. With every path's pins read before any
-other search and only the data part of each path taken (eco.tcl as now
-committed, still off by default), that script moved 6 cells in one round;
-hold stayed at -6.8 ps at the fast corner and its TNS went from -103.4 to
--86.8 ps, with setup unchanged. Of the 67 failing endpoints, most have no
-data path cell with a slower Vt, so the miss needs delay cells and a
-routing ECO.
+other search and only the data part of each path taken, the step moved 6
+cells and left hold at -6.8 ps, since most failing paths run from a
+register straight into a macro's write data pin with no data cell to slow.
+With the launching flop as a candidate as well (its D pin held to the same
+setup guard), the step moved 67 and then 10 cells and hold at the fast
+corner reads 0.0 ps with setup unchanged at +1.5 ps (commit ``64547e9``,
+now the default). The ECO stage and the GDS were run again with it; that
+database is run 19's final one.
 
 While the ECO stage first ran, eco.tcl was edited on disk. OpenROAD reads
 its script as it runs, so it went on into the edited file's text at the old
