@@ -206,6 +206,8 @@ CHECKS -j 4 --out DIR``), three groups side by side.
                              macro W3) in func and shift; setup +8.7 ps at SS,
                              +134.0 ps at TT, +142.0 ps at FF; hold +22.7 ps at SS and
                              +14.3 ps at TT
+   drc         OPEN          3 of 4 judged items on 250 of 1,248 windows; 3 V1.S.2
+                             markers (V1 corner spacing), as on run 18; no M7 finding
    electrical  OPEN          9 of 13 items; 3 pins over the 320 ps slew limit at SS
                              (up to 343.3 ps, A1 pins in butterfly lane 3) and the
                              same 3 at TT (320.9 ps), in func and shift

@@ -26,10 +26,10 @@ count after eight passes (79 minutes on 12 threads). Sign-off checks on
 run 19 pass LVS, routing (no rule violation, open or short), the RTL
 comparison, corners and parasitics. Setup passes at every corner after the
 Vt swap ECO (+8.7 ps at the slow corner); hold misses by 0.684 ps at one
-weight store write data pin at the fast corner. Three slew pins, size, the
-clock tree limits, the clock slew at TT and utilization stay open; DRC, the
-static drop and the clock checks had not reported on run 19 when these
-figures were written (signoff/pending and runs/19_routed.rst).
+weight store write data pin at the fast corner. DRC finds only three V1 corner
+spacings (M7's findings of run 18 are gone). Three slew pins, size, the
+clock tree limits and utilization stay open; the static drop and the clock
+checks had not reported on run 19 when these figures were written (signoff/pending and runs/19_routed.rst).
 
 ## Targets and results
 
@@ -56,7 +56,7 @@ crosses a macro is an estimate as well.
 | Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
 | Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
 | Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | sign-off on run 18 (1.152 um M7 straps, old lattices, 155 mW): VDD 2.67%, VSS 3.547% (estimate, typical macro views); run 19's grid (four 0.608 um M7 straps in 20 um, M6 pairs every 4.32 um, lattice H): VDD 2.21%, VSS 1.62% by flow/ir_estimate.tcl on run 18's placement with estimated powers (estimate, not sign-off); no sign-off figure on run 19 yet | runs/grid_ir.rst |
-| Sign-off | SIGNOFF PASS | not signed off. Run 19, checks run by groups: lvs, routing, rtl, corners and parasitics pass; slack fails on hold at FF (-0.684 ps, one endpoint); size and electrical (3 pins) open; drc, ir and clocks had not reported when this table was written; the function checks pass in CI on commit 9844789. The last whole run (run 15) ended SIGNOFF FAIL | runs/19_routed.rst, runs/18_routed.rst, runs/15_routed.rst |
+| Sign-off | SIGNOFF PASS | not signed off. Run 19, checks run by groups: lvs, routing, rtl, corners and parasitics pass; slack fails on hold at FF (-0.684 ps, one endpoint) before the ECO's hold step; drc open on 3 V1.S.2 markers; size and electrical (3 pins) open; ir and clocks had not reported when this table was written; the function checks pass in CI on commit 9844789. The last whole run (run 15) ended SIGNOFF FAIL | runs/19_routed.rst, runs/18_routed.rst, runs/15_routed.rst |
 
 ## Using the repository
 
