@@ -226,3 +226,11 @@ group was stopped after its lvs and routing checks had reported, and drc
 was started again on its own with ten jobs, since it had read only 87 of
 its 250 windows in 46 minutes with four. The ir check (with size and rtl)
 started with the other groups; it took 2 h 7 min on run 18.
+
+The slack and electrical checks were started again on the final ECO
+database (with the hold step). When this record was written their timing
+runs had finished shift mode at SS, TT and FF (hold +1.4 ps at FF, with no
+endpoint below zero; setup +741.3 ps at FF in shift) and func mode at SS
+and TT (+8.7 ps setup at SS and +14.3 ps hold at TT, as before), but not
+func at FF, and the checks had given no verdict. The clocks check and the
+ir check had not reported either.

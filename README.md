@@ -25,8 +25,11 @@ with M7 left to the grid, and ends with no violation in the router's own
 count after eight passes (79 minutes on 12 threads). Sign-off checks on
 run 19 pass LVS, routing (no rule violation, open or short), the RTL
 comparison, corners and parasitics. Setup passes at every corner after the
-Vt swap ECO (+8.7 ps at the slow corner); hold misses by 0.684 ps at one
-weight store write data pin at the fast corner. DRC finds only three V1 corner
+Vt swap ECO (+8.7 ps at the slow corner); hold missed by 0.684 ps at one
+weight store write data pin at the fast corner, and the ECO's new hold
+step (77 cells to a slower Vt) clears it in the flow's report and in the
+sign-off timing runs of shift mode (+1.4 ps); func mode at the fast corner
+had not reported. DRC finds only three V1 corner
 spacings (M7's findings of run 18 are gone). Three slew pins, size, the
 clock tree limits and utilization stay open; the static drop and the clock
 checks had not reported on run 19 when these figures were written (signoff/pending and runs/19_routed.rst).
