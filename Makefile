@@ -24,6 +24,8 @@ STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMP = @$(PYTHON) flow/stamp.py
+# Each stage appends its time and its peak resident memory to times.txt
+MEASURE = $(PYTHON) flow/measure.py
 
 .PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed selftest env clean-flow FORCE
 all: report checks
@@ -113,9 +115,8 @@ $(STAMPS)/synth: $(PLATFORM)/checked FORCE
 
 $(NETLIST): $(STAMPS)/synth $(SYNTH_LIBS)
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
-	@start=$$(date +%s); \
-	$(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log > /dev/null; \
-	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+	@$(MEASURE) $(LOGS)/times.txt synth -- $(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log > /dev/null; \
+	tail -n 1 $(LOGS)/times.txt
 
 $(REPORTS)/synth_units.txt: $(NETLIST) flow/report_synth.py
 	@mkdir -p $(REPORTS)
@@ -151,9 +152,9 @@ $(STAMPS)/$(1): $(3) $(PLATFORM)/checked FORCE
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(LOGS) $(REPORTS)
-	@start=$$$$(date +%s); \
-	INPUT=$(3) OUTPUT=$$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null; \
-	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+	@INPUT=$(3) OUTPUT=$$@ $(MEASURE) $(LOGS)/times.txt $(1) -- \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null; \
+	tail -n 1 $(LOGS)/times.txt
 	@test -f $$@
 endef
 
@@ -375,20 +376,36 @@ test-early: $(CI_DB)
 # Sign-off: the build to GDS, the project's own checks, then the command
 # =============================================================================
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-run own-checks
 
-own-checks: checks final_check clock_check scan-shift scan-shift-final four-state scan-selftest selftest
+OWN_CHECKS := checks final_check clock_check scan-shift scan-shift-final four-state scan-selftest selftest
+own-checks: $(OWN_CHECKS)
 
-# Both parts run side by side, the project's checks into their own log;
-# either one failing fails the target. The command reads this build folder's
-# views; SIGNOFF_RECORD=--record also writes its figures to runs/signoff.csv.
+# The whole run. Every flow stage appends its time and peak memory to
+# $(LOGS)/times.txt (back end stages to $(BACK_LOGS)/times.txt), and so do
+# the command, each project check and the whole target, which also records
+# the machine's peak memory in use. The command writes each check's time
+# to its report.json.
+signoff:
+	@mkdir -p $(LOGS)
+	@$(MEASURE) --system $(LOGS)/times.txt -- $(MAKE) --no-print-directory signoff-run; \
+	status=$$?; tail -n 1 $(LOGS)/times.txt; exit $$status
+
+# Both parts run side by side, the project's checks one after the other into
+# their own log; either one failing fails the target. The command reads this
+# build folder's views; SIGNOFF_RECORD=--record also writes its figures to
+# runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: gds
+signoff-run: gds
 	@mkdir -p $(REPORTS)
-	$(MAKE) --no-print-directory -k own-checks > $(REPORTS)/own_checks.log 2>&1 & checks=$$!; \
+	{ status=0; for check in $(OWN_CHECKS); do \
+	    $(MEASURE) $(LOGS)/times.txt own:$$check -- $(MAKE) --no-print-directory $$check || status=1; \
+	  done; exit $$status; } > $(REPORTS)/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D flow=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff || status=1; \
+	$(MEASURE) $(LOGS)/times.txt signoff -- \
+	    $(SIGNOFF) run $(CONFIG) -D flow=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff || status=1; \
 	wait $$checks || { status=1; echo "signoff: a project check failed, see $(REPORTS)/own_checks.log"; }; \
+	grep -E "^(own:|signoff )" $(LOGS)/times.txt | tail -n 20; \
 	tail -n 5 $(REPORTS)/own_checks.log; \
 	exit $$status
 

@@ -22,7 +22,11 @@ export CTS_MACRO_END_BUFFER    ?= 12f
 export CTS_BALANCE_ROUNDS      ?= 5
 export CTS_BALANCE_GATES       ?= 0
 export CTS_GATE_FANOUT         ?= 32
-export CTS_GATE_SPAN_UM        ?= 40
+# Run 20's worst clock pins (133.06 ps at TT against 60) were registers of
+# gate clones that drove 12 to 24 registers over 35 to 40 um; on run 20's
+# extracted wires every clone of 20 um span or less kept its pins under
+# 48 ps, and 19 of the 24 clones over 60 ps spanned 30 um or more.
+export CTS_GATE_SPAN_UM        ?= 20
 # Every gate is a sink of the register tree and drives its registers
 # itself, the ungated registers of each tree net get a leaf buffer, and
 # gates and leaf buffers are sized for one delay (run 16, trial F). Run
@@ -33,6 +37,13 @@ export CTS_GATE_CELL           ?= ICGx4_ASAP7_75t_SL
 export CTS_GATED_SUBTREES      ?= 0
 export CTS_LEAF_BUFFER         ?= BUFx6f_ASAP7_75t_SL
 export CTS_LAST_STAGE_PS       ?= 24
+# Sizes that the last stage offers, gates (ICGxN) and leaf buffers (BUFxN).
+# Run 20's stage made 1,951 of 2,512 gates ICGx8DC, whose CLK pin (5.9 fF
+# against 2.2) loaded the cluster buffers and whose area (0.70 um2 against
+# 0.32 for ICGx5) cost utilization; its three V1.S.2 markers stood where
+# ICGx8DC clones met in adjacent rows. The gates now stop at ICGx5.
+export CTS_LAST_STAGE_GATES    ?= 2 3 4 5
+export CTS_LAST_STAGE_BUFFERS  ?= 4 6f 8 12f 16f
 export CTS_LAST_STAGE_ALIGN    ?= 0
 # The port trunk, the macro end buffers, buffers 80 um apart, the sized
 # cluster stage and cluster buffers for direct sinks are run 18's trial E.
@@ -120,13 +131,13 @@ $(BACK_STAMPS)/$(1): $(3) $(PLATFORM)/checked FORCE
 
 $(BACK)/$(1).odb: $(BACK_STAMPS)/$(1)
 	@mkdir -p $(BACK_LOGS) $(BACK_REPORTS)
-	@start=$$$$(date +%s); \
-	INPUT=$(3) OUTPUT=$$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(BACK_LOGS)/$(1).log > /dev/null; \
-	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BACK_LOGS)/times.txt
+	@INPUT=$(3) OUTPUT=$$@ $(MEASURE) $(BACK_LOGS)/times.txt $(1) -- \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) 2>&1 | tee $(BACK_LOGS)/$(1).log > /dev/null; \
+	tail -n 1 $(BACK_LOGS)/times.txt
 	@test -f $$@
 endef
 
-$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_MACRO_END_BUFFER) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES) $(CTS_GATE_FANOUT) $(CTS_GATE_SPAN_UM) $(CTS_GATE_CELL) $(CTS_GATED_SUBTREES) $(CTS_BUFFER_VT) $(CTS_BUFFER_SIZES) $(CTS_BUFFER_DISTANCE_UM) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_CLUSTER_BUFFER) $(CTS_PORT_TRUNK) $(CTS_LEAF_BUFFER) $(CTS_LAST_STAGE_PS) $(CTS_LAST_STAGE_ALIGN) $(CTS_CLUSTER_ALIGN) $(CTS_CLUSTER_DIRECT)))
+$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_MACRO_END_BUFFER) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES) $(CTS_GATE_FANOUT) $(CTS_GATE_SPAN_UM) $(CTS_GATE_CELL) $(CTS_GATED_SUBTREES) $(CTS_BUFFER_VT) $(CTS_BUFFER_SIZES) $(CTS_BUFFER_DISTANCE_UM) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_CLUSTER_BUFFER) $(CTS_PORT_TRUNK) $(CTS_LEAF_BUFFER) $(CTS_LAST_STAGE_PS) $(CTS_LAST_STAGE_GATES) $(CTS_LAST_STAGE_BUFFERS) $(CTS_LAST_STAGE_ALIGN) $(CTS_CLUSTER_ALIGN) $(CTS_CLUSTER_DIRECT)))
 $(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(SCAN_DB),$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES) $(SETUP_REPAIR)))
 $(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC) flow/load_slew.tcl,$(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST) $(MAX_ROUTING_LAYER) $(GRT_REPAIR) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES) $(LOAD_SLEW_MARGIN_PCT) $(LOAD_SLEW_LIMIT_PS) $(LOAD_SLEW_BUFFER)))
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION) $(MAX_ROUTING_LAYER)))
@@ -152,10 +163,10 @@ $(BACK_STAMPS)/gds: $(BACK)/eco.odb FORCE
 	$(STAMP) $@ flow/write_gds.py $(BACK)/eco.def $(TECH_LEF) -- $(CELL_GDS)
 
 $(BACK)/eco.gds: $(BACK_STAMPS)/gds
-	@start=$$(date +%s); \
-	$(KLAYOUT) -zz -r flow/write_gds.py -rd def_file=$(BACK)/eco.def -rd gds_file=$@ -rd top=$(TOP) \
+	@$(MEASURE) $(BACK_LOGS)/times.txt gds -- \
+	    $(KLAYOUT) -zz -r flow/write_gds.py -rd def_file=$(BACK)/eco.def -rd gds_file=$@ -rd top=$(TOP) \
 		2>&1 | tee $(BACK_LOGS)/gds.log; \
-	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(BACK_LOGS)/times.txt
+	tail -n 1 $(BACK_LOGS)/times.txt
 	@test -f $@
 
 # -----------------------------------------------------------------------------

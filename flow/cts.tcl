@@ -311,13 +311,21 @@ if {$::env(CTS_LAST_STAGE_PS) > 0} {
         if {![is_clock_gate $inst] && ![string match clkbuf_leaf_match* [$inst getName]]} continue
         if {[[$inst getFirstOutput] getNet] ne "NULL"} { lappend stage_cells $inst }
     }
-    set sizes [list {ICGx2 BUFx4} {ICGx3 BUFx6f} {ICGx4 BUFx8} {ICGx5 BUFx12f} {ICGx8DC BUFx16f}]
+    # trial k gives each gate and each leaf buffer the k-th size of its own
+    # list, or the last one where its list is shorter
+    set gate_sizes [lmap size $::env(CTS_LAST_STAGE_GATES) { format ICGx%s $size }]
+    set buffer_sizes [lmap size $::env(CTS_LAST_STAGE_BUFFERS) { format BUFx%s $size }]
+    set trials [expr {max([llength $gate_sizes], [llength $buffer_sizes])}]
+    proc stage_size {inst index} {
+        upvar #0 gate_sizes gate_sizes buffer_sizes buffer_sizes
+        if {[is_clock_gate $inst]} { set list $gate_sizes } else { set list $buffer_sizes }
+        return [lindex $list [expr {min($index, [llength $list] - 1)}]]
+    }
     array unset stage_delay
     array unset stage_arrival
-    foreach pair $sizes {
-        set masters [lmap cell $pair { [ord::get_db] findMaster ${cell}_ASAP7_75t_$vt }]
+    for {set trial 0} {$trial < $trials} {incr trial} {
         foreach inst $stage_cells {
-            $inst swapMaster [lindex $masters [expr {[is_clock_gate $inst] ? 0 : 1}]]
+            $inst swapMaster [[ord::get_db] findMaster [stage_size $inst $trial]_ASAP7_75t_$vt]
         }
         estimate_parasitics -placement
         foreach inst $stage_cells {
@@ -370,7 +378,7 @@ if {$::env(CTS_LAST_STAGE_PS) > 0} {
                 }
             }
         }
-        set cell [lindex $sizes $best [expr {[is_clock_gate $inst] ? 0 : 1}]]
+        set cell [stage_size $inst $best]
         $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt]
         incr chosen($cell)
     }

@@ -2,15 +2,18 @@
 # scan.mk : scan stitching, shift test and four-state reset test
 # -----------------------------------------------------------------------------
 
-SCAN         := $(BUILD)/scan
-SCAN_STAMPS  := $(SCAN)/stamps
+# Under the back end's folder (BACK, by default the build folder), so that
+# a back end run into another folder stitches its own clock tree.
+BACK         ?= $(BUILD)
+SCAN         ?= $(BACK)/scan
+SCAN_STAMPS   = $(SCAN)/stamps
 # Chains are stitched on the clock tree's database, so that they can
 # follow its leaf nets.
-SCAN_INPUT   ?= $(BUILD)/6_1_cts.odb
-SCAN_DB      := $(SCAN)/$(TOP)_stitched.odb
-SCAN_CHAINS  := $(SCAN)/chains.txt
-SCAN_ORDER   := $(SCAN)/chain_order.txt
-SCAN_NETLIST := $(SCAN)/$(TOP)_stitched.v
+SCAN_INPUT   ?= $(BACK)/6_1_cts.odb
+SCAN_DB       = $(SCAN)/$(TOP)_stitched.odb
+SCAN_CHAINS   = $(SCAN)/chains.txt
+SCAN_ORDER    = $(SCAN)/chain_order.txt
+SCAN_NETLIST  = $(SCAN)/$(TOP)_stitched.v
 SCAN_CHECK   ?= $(SCAN_DB)
 SIM_THREADS  ?= $(THREADS)
 
@@ -55,9 +58,9 @@ $(SCAN)/shift/passed: $(SCAN_DB) scripts/scan_shift_sim.py tb/scan/scan_shift_tb
 # the same test on the netlist of the sign-off database
 scan-shift-final: $(SCAN)/shift_final/passed
 
-$(SCAN)/shift_final/passed: $(BUILD)/eco.odb $(SCAN_DB) scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
+$(SCAN)/shift_final/passed: $(BACK)/eco.odb $(SCAN_DB) scripts/scan_shift_sim.py tb/scan/scan_shift_tb.sv
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BUILD)/eco.v --chains $(SCAN_CHAINS) --order $(SCAN_ORDER) \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(BACK)/eco.v --chains $(SCAN_CHAINS) --order $(SCAN_ORDER) \
 	    --threads $(SIM_THREADS) --work $(@D) | tee $(@D)/summary.txt
 	touch $@
 

@@ -401,6 +401,39 @@ def check_cells(block):
          f"{100 * share:.1f}% of {cells} cells (LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']})")
 
 
+# Run 19 and run 20 left three V1.S.2 markers each (V1 corner-to-corner
+# spacing with M2 end caps) in the sign-off deck, every one where ICGx8DC
+# clock gates stood in adjacent rows with overlapping x spans; the detailed
+# router has no such rule. The deck reads a sample of the die's windows, so
+# this item looks for the pattern over the whole die.
+STACKED_MASTERS = ("ICGx8DC_",)
+
+
+def check_stacked(block):
+    rows = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith(STACKED_MASTERS):
+            continue
+        box = inst.getBBox()
+        rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
+    pairs = []
+    for y, cells in rows.items():
+        height = cells[0][2].getMaster().getHeight()
+        for x0, x1, inst in cells:
+            for u0, u1, other in rows.get(y + height, []):
+                if x0 < u1 and u0 < x1:
+                    pairs.append((inst, other))
+    count = sum(len(cells) for cells in rows.values())
+    first = ""
+    if pairs:
+        inst = pairs[0][0]
+        box = inst.getBBox()
+        first = f"; first at ({box.xMin() / 1000:.2f}, {box.yMin() / 1000:.2f}) um, {inst.getName()}"
+    item(not pairs, "stacked wide clock gates",
+         f"{len(pairs)} pairs of {'/'.join(m.rstrip('_') for m in STACKED_MASTERS)} in adjacent rows "
+         f"with overlapping x spans, {count} such cells{first}")
+
+
 def synchronizer_paths(netlist):
     """Instance paths of the synchronizers, from the netlist's module names."""
     paths = []
@@ -495,6 +528,7 @@ def main():
     check_sources(geometry, block, args.config)
     check_supplies(block)
     check_cells(block)
+    check_stacked(block)
     check_scan(block, args.netlist)
 
     failed = results.count(False)
