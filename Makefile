@@ -12,7 +12,9 @@ export TMPDIR := /tmp
 PYTHON     ?= python3
 YOSYS      ?= yosys
 OPENROAD   ?= openroad
-THREADS    ?= 4
+# Thread count of every OpenROAD stage, pinned so that a run repeats; runs
+# 19 to 21 ran on 12 of the machine's 15 cores.
+THREADS    ?= 12
 
 export TOP        := yatton_idct
 export KIT        := $(FLOW_HOME)/platforms/asap7
@@ -347,7 +349,7 @@ cases-check:
 # =============================================================================
 
 SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 CONFIG       := signoff/yatton_idct.toml
 
 .PHONY: test test-bench test-function test-early

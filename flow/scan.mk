@@ -15,7 +15,8 @@ SCAN_CHAINS   = $(SCAN)/chains.txt
 SCAN_ORDER    = $(SCAN)/chain_order.txt
 SCAN_NETLIST  = $(SCAN)/$(TOP)_stitched.v
 SCAN_CHECK   ?= $(SCAN_DB)
-SIM_THREADS  ?= $(THREADS)
+# the shift simulations run beside the sign-off command in make signoff
+SIM_THREADS  ?= 4
 
 SHIFT_SIM      = $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
                  --order $(SCAN_ORDER) --threads $(SIM_THREADS)
