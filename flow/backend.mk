@@ -24,8 +24,8 @@ export CTS_BALANCE_GATES       ?= 0
 export CTS_GATE_FANOUT         ?= 32
 # Run 20's worst clock pins (133.06 ps at TT against 60) were registers of
 # gate clones that drove 12 to 24 registers over 35 to 40 um; on run 20's
-# extracted wires every clone of 20 um span or less kept its pins under
-# 48 ps, and 19 of the 24 clones over 60 ps spanned 30 um or more.
+# extracted wires no gate of 20 um span or less had a pin over 48 ps, and
+# 11 of the 13 gates with pins over 60 ps spanned 30 to 40 um.
 export CTS_GATE_SPAN_UM        ?= 20
 # Every gate is a sink of the register tree and drives its registers
 # itself, the ungated registers of each tree net get a leaf buffer, and

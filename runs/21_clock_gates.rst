@@ -1,0 +1,136 @@
+..  ----------------------------------------------------------------------------
+..  21_clock_gates.rst : run 21, clock gate clones by span, no ICGx8DC
+..  ----------------------------------------------------------------------------
+
+==========================================================
+Run 21: clock gate clones by a 20 um span, gates to ICGx5
+==========================================================
+
+1. What ran
+===========
+
+Run 21 restarts from run 19's placed database (``5_3_placed.odb``: the RTL
+of commit ``05d504c``, the synthesis of commit ``f198a84``, run 19's
+floorplan, grid and placement) and builds a new clock tree, scan stitch and
+back end into a build folder of its own, with the flow of commit
+``9ec5fcf``: ``make BACK=FOLDER cts_repaired`` on 3 and 4 threads, then
+``make BACK=FOLDER THREADS=12 gds``.
+
+Two settings of the tree stage changed (flow/backend.mk):
+
+- ``CTS_GATE_SPAN_UM`` from 40 to 20: a clock gate whose registers spread
+  wider than 20 um in x or y is cloned, one clone for each half, found by
+  halving the longer side at the median, and each clone stands at the
+  centroid of its registers.
+- ``CTS_LAST_STAGE_GATES = 2 3 4 5``: the last-stage sizing offers the
+  gates ICGx2 to ICGx5 only, where it offered ICGx2 to ICGx5 and ICGx8DC
+  before (the leaf buffers keep BUFx4 to BUFx16f).
+
+A first start of the repair after the tree read the build folder's scan
+database, that is run 19's tree, since the scan stitch wrote there whatever
+the back end's folder: it was stopped, and the stitch now reads
+``$(BACK)/6_1_cts.odb`` and writes under ``$(BACK)/scan``.
+
+2. The class: clock gate clones
+===============================
+
+2.1 What the tools said
+-----------------------
+
+Sign-off on run 20 (``signoff run --only clocks``):
+
+.. code-block:: text
+
+   clock slew at TT 133.06 ps against 60 ps at
+   u_butterfly_unit/g_lane[3].u_lane/g_buffer[22].value[18]$_DFF_P_/CLK
+   (74 of 31,631 clock pins over)
+
+and (``--only drc``) three V1.S.2 markers at (154.28, 204.49),
+(158.17, 203.41) and (236.09, 208.61) um on 250 of the die's 1,248 windows.
+
+2.2 Cause
+---------
+
+The worst pin's clock path, timed on run 20's TT extraction: the clone
+``g_lane[3].g_buffer[22].u_clock_gate/u_cell_clone1``, an ICGx8DC, drives 12
+registers spread over 39.0 x 28.9 um from their centroid. Its own output
+slew is 25.0 ps; the far register reads 133.1 ps and 44.4 ps of wire delay.
+The slew is the wire's, not the gate's, so a stronger gate cannot mend it.
+
+Every clock gate of run 20, with the worst TT slew at its registers, by the
+wider side of its registers' box:
+
+.. table:: Run 20's clock gates by span (TT extraction)
+
+   ==========  =====  =======  =========  ==========  ========  ==========
+   Span (um)   Gates  ICGx8DC  Registers  Median      Worst     Gates over
+                               (mean)     slew (ps)   slew (ps) 60 ps
+   ==========  =====  =======  =========  ==========  ========  ==========
+   0 to 10     447    185      12.0       15.2        40.5      0
+   10 to 20    587    404      13.7       18.2        48.0      0
+   20 to 30    741    634      10.1       17.8        61.9      2
+   30 to 40    737    728      10.3       21.2        133.1     11
+   ==========  =====  =======  =========  ==========  ========  ==========
+
+The last-stage sizing sizes each gate for a delay nearest 24 ps, and on
+these loads that was ICGx8DC for 1,951 of 2,512 gates. ICGx8DC's CLK pin
+takes 5.9 fF against 2.2 fF for ICGx1 to ICGx5 (SS Liberty), and its cell
+is 0.700 um2 against 0.321 um2 for ICGx5.
+
+At each V1.S.2 marker of run 20, the database holds ICGx8DC clones in
+adjacent rows with overlapping x spans (three at the first two markers,
+four at the third, all clones of the butterfly lanes' store gates). The
+detailed router has no such rule and reported no violation there. A new
+item of the project's floorplan check counts those pairs over the whole
+die: on run 20's ECO database it fails with 937 pairs among 1,951 ICGx8DC
+cells.
+
+2.3 Fix
+-------
+
+Gates are cloned by a 20 um span (no gate of 20 um span or less had a pin
+over 48 ps on run 20), and the last stage offers ICGx2 to ICGx5, so no
+ICGx8DC stands in the tree at all.
+
+3. Utilization: where the area goes
+===================================
+
+The project's floorplan check counts every instance but fill and decap
+against the core (118,085.2 um2), with a bar of 60%. Its 61.6% on run 20
+is 72,694.0 um2, 1,842.9 um2 over the bar (the earlier estimate of about
+830 um2 counted the standard cells alone). By kind, on run 20's ECO
+database and on the repaired tree databases of runs 19 and 21 (an
+odb script, cells named by the stage that made them):
+
+.. table:: Area by kind (um2)
+
+   =====================================  ==========  ==========  ==========
+   Kind                                   Run 19,     Run 21,     Run 20,
+                                          repaired    repaired    ECO
+                                          tree        tree        database
+   =====================================  ==========  ==========  ==========
+   Macros (19)                            40,562.6    40,562.6    40,562.6
+   Logic and flops                        27,738.2    27,799.6    27,738.6
+   Clock gates                            1,539.3     1,428.7     1,539.3
+   Repair buffers                         1,442.4     1,476.5     1,513.0
+   Clock tree buffers                     371.1       468.8       388.7
+   Hold buffers                           319.8       299.3       380.9
+   Other buffers and ties                 198.7       220.8       273.7
+   Tap cells                              297.2       297.2       297.2
+   Total                                  72,469.4    72,553.5    72,694.0
+   Utilization                            61.37%      61.44%      61.56%
+   =====================================  ==========  ==========  ==========
+
+The synthesized netlist holds 25,258.8 um2 of logic and flops (145,942
+cells and 31,631 flops, buffers and ties aside). The scan flops
+(SDFHx1, 0.3645 um2, for DFFHQNx1, 0.2916 um2) add 2,305 um2 to it, so
+the logic and flops alone fill 27,564 um2, and with the macros and taps
+the core stands at 58.0% before any clock tree, repair or hold cell. At
+60% the tree, its gates and every repair have 2,427 um2 between them;
+run 21 gives them 3,893.1 um2 at the repaired tree. The outline is fixed
+at RTL freeze (the specification, section 10.1: synthesized area over
+0.56, without the scan flops). Run 21's smaller gates took 110.6 um2 off
+the clock gates and added 97.7 um2 of tree buffers (343 leaf buffers and
+more cluster buffers for 4,598 gate clones instead of 2,512), so the
+utilization did not move. The item stays open: the bar needs about
+1,700 um2 less, which no change to the tree alone gives.
