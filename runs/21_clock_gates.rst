@@ -121,16 +121,16 @@ odb script, cells named by the stage that made them):
    Utilization                            61.37%      61.44%      61.56%
    =====================================  ==========  ==========  ==========
 
-The synthesized netlist holds 25,258.8 um2 of logic and flops (145,942
-cells and 31,631 flops, buffers and ties aside). The scan flops
-(SDFHx1, 0.3645 um2, for DFFHQNx1, 0.2916 um2) add 2,305 um2 to it, so
-the logic and flops alone fill 27,564 um2, and with the macros and taps
-the core stands at 58.0% before any clock tree, repair or hold cell. At
-60% the tree, its gates and every repair have 2,427 um2 between them;
-run 21 gives them 3,893.1 um2 at the repaired tree. The outline is fixed
-at RTL freeze (the specification, section 10.1: synthesized area over
-0.56, without the scan flops). Run 21's smaller gates took 110.6 um2 off
-the clock gates and added 97.7 um2 of tree buffers (343 leaf buffers and
-more cluster buffers for 4,598 gate clones instead of 2,512), so the
-utilization did not move. The item stays open: the bar needs about
-1,700 um2 less, which no change to the tree alone gives.
+The synthesized netlist holds 25,258.8 um2 of logic and flops (145,942 cells
+and 31,631 flops, buffers and ties aside). The scan flops (SDFHx1, 0.3645
+um2, for DFFHQNx1, 0.2916 um2) add 2,305 um2 to it, so the logic and flops
+alone fill 27,564 um2, and with the macros and taps the core stands at 58.0%
+before any clock tree, repair or hold cell. At 60% the tree, its gates and
+every repair have 2,427 um2 between them; run 21 gives them 3,894.1 um2 at
+the repaired tree, and the repair sizes up another 235.6 um2 of logic. The
+outline is fixed at RTL freeze (the specification, section 10.1: synthesized
+area over 0.56, without the scan flops). Run 21's smaller gates took 110.6
+um2 off the clock gates and added 97.7 um2 of tree buffers, which drive
+4,598 gates instead of 2,512, so the utilization did not move. The item
+stays open: the bar needs about 1,700 um2 less, which no change to the tree
+alone gives.
