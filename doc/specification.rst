@@ -64,9 +64,11 @@ constant and type. The weight table map is the generated package
 ``weight_map_pkg``.
 
 ``LANES`` is a parameter of ``yatton_idct_pkg``. The cycle model covers every
-value from 2 to 8. The RTL is built at ``LANES`` = 4, because the lanes work
-as one group of four on whole store words (section 7.2). An elaboration check
-rejects any other value.
+value from 2 to 8. The RTL is built at ``LANES`` = 4, because the lanes run
+in lock step as one group of four on whole store words (section 5.6). An
+elaboration check rejects any other value, so the lane count is not yet a
+working parameter of the RTL, and the RTL run at ``LANES`` = 2 that the
+design review asks for (finding 1) does not exist. This stays open.
 
 2. Interfaces
 =============
@@ -954,7 +956,10 @@ wider than 0.64 um and no even multiple of its 32 nm minimum width.
 
 Signals and the clock route on M2 to M6, and M7 carries the grid only. The
 derived stack has no cut layer above M7, and the detailed router cannot
-route M7 under its rect-only and right-way rules there; with those rules
+route M7 under its rect-only and right-way rules there: its track
+assignment stops on the first M7 guide with a segmentation fault in
+``FlexTAWorker::assignIroute_availTracks``, looking for a via to the layer
+above (run 05). With those rules
 lifted while it ran (run 18), it bent signal and clock wires on M7 and the
 sign-off routing check failed M7's rect-only rule. M6 and below hold the
 signal wires that M7 carried before (about 5% of M7's tracks on run 18's
