@@ -62,15 +62,15 @@ wider side of its registers' box:
 
 .. table:: Run 20's clock gates by span (TT extraction)
 
-   ==========  =====  =======  =========  ==========  ========  ==========
-   Span (um)   Gates  ICGx8DC  Registers  Median      Worst     Gates over
-                               (mean)     slew (ps)   slew (ps) 60 ps
-   ==========  =====  =======  =========  ==========  ========  ==========
-   0 to 10     447    185      12.0       15.2        40.5      0
-   10 to 20    587    404      13.7       18.2        48.0      0
-   20 to 30    741    634      10.1       17.8        61.9      2
-   30 to 40    737    728      10.3       21.2        133.1     11
-   ==========  =====  =======  =========  ==========  ========  ==========
+   ==========  =====  =======  =========  ==========  ==========  ==========
+   Span (um)   Gates  ICGx8DC  Registers  Median      Worst       Gates over
+                               (mean)     slew (ps)   slew (ps)   60 ps
+   ==========  =====  =======  =========  ==========  ==========  ==========
+   0 to 10     447    185      12.0       15.2        40.5        0
+   10 to 20    587    404      13.7       18.2        48.0        0
+   20 to 30    741    634      10.1       17.8        61.9        2
+   30 to 40    737    728      10.3       21.2        133.1       11
+   ==========  =====  =======  =========  ==========  ==========  ==========
 
 The last-stage sizing sizes each gate for a delay nearest 24 ps, and on
 these loads that was ICGx8DC for 1,951 of 2,512 gates. ICGx8DC's CLK pin
@@ -134,3 +134,36 @@ um2 off the clock gates and added 97.7 um2 of tree buffers, which drive
 4,598 gates instead of 2,512, so the utilization did not move. The item
 stays open: the bar needs about 1,700 um2 less, which no change to the tree
 alone gives.
+
+4. Memory of the detailed router
+================================
+
+Run 20's router peaked at 47.4 GB of the machine's 47.2 GB (swap took the
+rest), against the 40 GB that a whole sign-off run may take. Its first pass
+grows steadily with the share of workers done, and later passes stay near
+the peak. Three probes ran that first pass again on run 20's global routes
+(flow/detail_route.tcl, the same settings) and were stopped by 40% of the
+workers. The probes shared the machine with the tree and repair stages of
+this run (3 and 4 threads), so their times are long; the memory readings
+are the router's own (DRT-0267 and its progress lines).
+
+.. table:: First pass of the detailed router on run 20's global routes
+
+   ================================  ===========  =========  =========  =========
+   Setting                           Pin access   10%        20%        30%
+   ================================  ===========  =========  =========  =========
+   Run 20: 12 threads, glibc         6:26         15.4 GB    24.5 GB    33.6 GB
+   12 threads, jemalloc              10:49        13.8 GB    --         --
+   12 threads, 4 malloc arenas       stopped      --         --         --
+   8 threads, glibc                  16:02        14.6 GB    23.6 GB    33.0 GB
+   ================================  ===========  =========  =========  =========
+
+With 4 malloc arenas pin access kept only about 4 cores busy, and the probe
+was stopped there.
+
+The memory follows the share of the die already routed, not the thread
+count: eight threads took 0.6 GB less at 30% and ran slower. jemalloc, which
+returns freed pages, took 1.6 GB less at 10% and made pin access 1.7 times
+slower, so the growth is not freed memory held by the allocator. No setting
+tried brings the peak under 40 GB; the router keeps 12 threads, and the
+whole run's peak is recorded by ``make signoff``.
