@@ -29,7 +29,7 @@ STAMP = @$(PYTHON) flow/stamp.py
 # Each stage appends its time and its peak resident memory to times.txt
 MEASURE = $(PYTHON) flow/measure.py
 
-.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed selftest env clean-flow FORCE
+.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed picture-floorplan selftest env clean-flow FORCE
 all: report checks
 
 # =============================================================================
@@ -257,6 +257,18 @@ picture-routed: runs/layout_routed.png
 
 runs/layout_routed.png: $(BUILD)/eco.gds flow/gds_image.py
 	KIT=$(KIT) $(KLAYOUT) -zz -r flow/gds_image.py -rd gds_file=$< -rd png_file=$@ -rd width=1000
+
+# The ECO database is read as it stands and is no prerequisite, so that the
+# picture never starts a routing stage. Name the run and its commits in
+# PICTURE_TITLE, which is printed under the legend.
+PICTURE_TITLE ?= ECO database of $(BACK)
+
+picture-floorplan: flow/floorplan_boxes.py flow/floorplan_image.py
+	test -f $(BACK)/eco.odb
+	mkdir -p $(BUILD)
+	$(OPENROAD) -no_init -no_splash -exit -threads 1 -python flow/floorplan_boxes.py $(BACK)/eco.odb $(BUILD)/floorplan_boxes.tsv
+	$(KLAYOUT) -zz -r flow/floorplan_image.py -rd tsv_file=$(BUILD)/floorplan_boxes.tsv \
+	    -rd png_file=runs/layout_floorplan.png -rd width=1200 -rd title="$(PICTURE_TITLE)"
 
 # =============================================================================
 # Scan chains, clock tree, routing and GDS
