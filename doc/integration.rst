@@ -87,7 +87,63 @@ registers keeps them. ``shift.sdc`` times scan shift with both clocks at
 stitched chains and their order are written to
 ``build/flow/scan/chains.txt`` and ``chain_order.txt``.
 
-5. Status
+5. Start-up
+===========
+
+The tile starts as follows. Both resets may be released in either order.
+
+1. Hold ``core_rst_n`` and ``apb_presetn`` low with both clocks running for
+   at least three cycles of each clock. The core reset takes effect at the
+   third rising edge of ``core_clk`` and the APB reset at the second rising
+   edge of ``apb_pclk`` (specification, section 7.2).
+2. Release both resets. ``coef_ready`` and ``pix_valid`` stay low until the
+   first cycle after the core reset ends.
+3. Load the weight tables through the APB port while the tile is idle
+   (``STATUS.IDLE``). A weight access at any other time completes with
+   ``apb_pslverr`` high and has no effect (specification, section 8.4). A
+   core reset leaves the weight store contents as they were.
+4. Write the converter settings and set ``CONTROL.COMMIT``; they take effect
+   at the next frame header (specification, section 8.3).
+5. Send the first frame header and its varblocks on the ``coef_`` port.
+
+Every APB transfer has at least one wait state, because ``apb_pready`` and
+``apb_pslverr`` are flops; a transfer that reaches the core takes the
+handshake's round trip through two synchronizers in each direction
+(specification, section 7.3).
+
+6. Scan
+=======
+
+Scan is full scan with 17 chains: chains 0 to 15 hold the ``core_clk``
+flops, 1,972 each in the latest stitch (run 21), and chain 16 holds the 69
+``apb_pclk`` flops. Synchronizer stages are not scanned. ``scan_en`` high
+selects shift and drives every clock gate's test enable. The SDFH scan
+flop has only an inverted output, so a chain of odd length delivers the
+complement of its input; each chain's length and inversion are written with
+the stitched database (``build/flow/scan/chains.txt``), and the order of its
+flops, first to last, in ``chain_order.txt``. Shift is timed at 10 ns on
+both clocks (``shift.sdc``).
+
+7. Two tiles on a chip
+======================
+
+The chip carries two tiles. The LEF abstract blocks M1 to M7 over the whole
+tile, so no chip-level wire crosses it below the redistribution layer. The
+second tile can be placed mirrored about the y axis (orientation ``MY``):
+its ``coef_`` pins then face east and its ``pix_`` pins west, while the
+``apb_`` pins stay on the north edge and the clock, reset and scan pins on
+the south edge, so both tiles can take their coefficients from an entropy
+decoder placed between them. Mirrored about the x axis the APB and clock
+edges swap, which the chip's clock distribution must then reach from the
+north. The supply feed points are given in the tile's own coordinates; in a
+mirrored tile they mirror with it and must still land under the
+redistribution layer's bumps or straps.
+
+The static drop limit of 3% is the tile's own, from its M7 feed points to
+the cells. The chip's drop from the bumps through the redistribution layer
+to the M7 straps adds to it.
+
+8. Status
 =========
 
 The block is not signed off. The items open at the last run, with their
