@@ -167,3 +167,65 @@ returns freed pages, took 1.6 GB less at 10% and made pin access 1.7 times
 slower, so the growth is not freed memory held by the allocator. No setting
 tried brings the peak under 40 GB; the router keeps 12 threads, and the
 whole run's peak is recorded by ``make signoff``.
+
+5. The tree, routing and ECO
+============================
+
+The tree stage made 3,967 clones (4,598 gates in all, against 2,512 in run
+19) and sized them ICGx2 190, ICGx3 413, ICGx4 1,768 and ICGx5 2,227. The
+project's clock check on its placement estimates, against run 19's tree
+(trial E) at the same point:
+
+.. table:: Clock check at the tree stage (slow corner, estimates)
+
+   ========================  ===============  ===============
+   Figure                    Trial E (run 19) Run 21
+   ========================  ===============  ===============
+   Register insertion (ps)   340.0 to 398.8   334.5 to 402.2
+   Register skew (ps)        58.7             67.7
+   Gated branch means (ps)   --               335.4 to 401.5
+   Macros in their window    19 of 19         19 of 19
+   ========================  ===============  ===============
+
+The clones' enables now fan out to more gates, and the slowest paths at
+global routing ended at gate enables and at one lane's work store. The
+stages' own figures:
+
+.. table:: Run 21 against run 20, flow's own reports
+
+   ====================================  ============  ============
+   Figure                                Run 20        Run 21
+   ====================================  ============  ============
+   Setup at global routing, repaired     +0.4 ps       -33.0 ps
+   Hold at global routing, repaired      +7.9 ps       +11.7 ps
+   Router passes to no violation         9             9
+   Router first pass violations          64,701        65,958
+   Router time, peak memory              78 min,       83 min,
+                                         47.4 GB       46.9 GB
+   Setup after routing, slow             -33.2 ps      -30.7 ps
+   Hold after routing, fast              -7.0 ps       +2.9 ps
+   Cells moved by the ECO (Vt)           830 + 81      443 + 0
+   Setup after the ECO, slow             +0.2 ps       +0.2 ps
+   Cells after the ECO                   206,526       209,544
+   SLVT share                            2.5%          3.5%
+   Utilization (floorplan check)         61.6%         61.6%
+   ICGx8DC pairs in adjacent rows        937           0
+   ====================================  ============  ============
+
+.. table:: Stage times of run 21
+
+   ==================  ========  ==========
+   Stage               Time s    Peak MB
+   ==================  ========  ==========
+   6_1_cts             420       --
+   6_2_cts_repaired    666       --
+   7_1_global_route    3,392     7,507
+   7_2_detail_route    5,000     46,936
+   8_filled            23        1,598
+   9_final             398       6,254
+   eco                 264       6,055
+   gds                 36        1,548
+   ==================  ========  ==========
+
+The tree and repair stages ran on 3 and 4 threads, before the stages
+recorded their peak memory.
