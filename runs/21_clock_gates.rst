@@ -178,14 +178,14 @@ project's clock check on its placement estimates, against run 19's tree
 
 .. table:: Clock check at the tree stage (slow corner, estimates)
 
-   ========================  ===============  ===============
-   Figure                    Trial E (run 19) Run 21
-   ========================  ===============  ===============
-   Register insertion (ps)   340.0 to 398.8   334.5 to 402.2
-   Register skew (ps)        58.7             67.7
-   Gated branch means (ps)   --               335.4 to 401.5
-   Macros in their window    19 of 19         19 of 19
-   ========================  ===============  ===============
+   ========================  ================  ================
+   Figure                    Trial E (run 19)  Run 21
+   ========================  ================  ================
+   Register insertion (ps)   340.0 to 398.8    334.5 to 402.2
+   Register skew (ps)        58.7              67.7
+   Gated branch means (ps)   --                335.4 to 401.5
+   Macros in their window    --                19 of 19
+   ========================  ================  ================
 
 The clones' enables now fan out to more gates, and the slowest paths at
 global routing ended at gate enables and at one lane's work store. The
