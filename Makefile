@@ -29,7 +29,7 @@ STAMP = @$(PYTHON) flow/stamp.py
 # Each stage appends its time and its peak resident memory to times.txt
 MEASURE = $(PYTHON) flow/measure.py
 
-.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed selftest env clean-flow FORCE
+.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed selftest view-selftest env clean-flow FORCE
 all: report checks
 
 # =============================================================================
@@ -307,6 +307,17 @@ selftest: $(PLATFORM)/checked $(BUILD)/5_3_placed.odb $(BUILD)/5_1_global_place.
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/checks/ci_checks.tcl);)
 	@echo "selftest: every check failed on its damaged input"
 
+# damaged copies of the hand-off views: a pin on the wrong edge, an M8
+# obstruction and a setup arc 20 ps late
+VIEW_FAULTS := pin_side=lef.pin.sides m8_shape=lef.no.shape.above.M7 arc_shift=model.slow.setup
+
+view-selftest: $(HANDOFF_VIEWS) $(HANDOFF)/model.sdc $(VIEW_BLOCK) $(PLATFORM)/checked
+	@mkdir -p $(FAULTS)
+	$(PYTHON) flow/checks/damage_views.py $(HANDOFF) $(FAULTS)/views > /dev/null
+	@$(foreach f,$(VIEW_FAULTS),$(call expect_fail,views_$(call fault_name,$(f)),$(call fault_item,$(f)),\
+		$(call check_view,$(FAULTS)/views/$(call fault_name,$(f)),$(FAULTS)/views/$(call fault_name,$(f))/work));)
+	@echo "view-selftest: the view check failed on every damaged view"
+
 # =============================================================================
 # Model
 # =============================================================================
@@ -380,7 +391,8 @@ test-early: $(CI_DB)
 
 .PHONY: signoff signoff-run own-checks
 
-OWN_CHECKS := checks final_check clock_check scan-shift scan-shift-final four-state scan-selftest selftest
+OWN_CHECKS := checks final_check clock_check scan-shift scan-shift-final four-state scan-selftest selftest \
+	view_check view-selftest
 own-checks: $(OWN_CHECKS)
 
 # The whole run. Every flow stage appends its time and peak memory to

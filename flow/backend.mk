@@ -7,6 +7,7 @@
 PLACED ?= $(BUILD)/5_3_placed.odb
 BACK   ?= $(BUILD)
 KLAYOUT ?= klayout
+STA     ?= sta
 
 BACK_STAMPS  := $(BACK)/stamps
 BACK_LOGS    := $(BACK)/logs
@@ -122,7 +123,7 @@ BACK_COMMON := flow/common.tcl flow/corners.tcl $(PLATFORM)/checked
 # Stages
 # =============================================================================
 
-.PHONY: cts cts_repaired global_route detail_route fill final gds eco clock_check clock_check_global final_check congestion backend handoff
+.PHONY: cts cts_repaired global_route detail_route fill final gds eco clock_check clock_check_global final_check congestion backend handoff view_check
 
 # stage name, script, input, other inputs, settings
 define backend_stage
@@ -262,3 +263,35 @@ $(HANDOFF)/$(TOP).v: $(BACK)/eco.odb
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Hand-off view check
+# -----------------------------------------------------------------------------
+# The LEF abstract against the netlist's ports, the pin plan and the layer
+# stack, and each timing model against the block's own port timing on the
+# hand-off netlist and parasitics (flow/checks/check_views.py).
+
+# The check runs beside the sign-off command in make signoff.
+VIEW_THREADS ?= 2
+VIEW_SPEF    ?= $(HANDOFF)/$(TOP).spef
+VIEW_REPORTS := $(BACK_REPORTS)/views
+VIEW_BLOCK   := $(VIEW_REPORTS)/block_slow.txt $(VIEW_REPORTS)/block_fast.txt
+
+# check_view FOLDER WORK: the check on one hand-off folder
+check_view = $(OPENROAD) -no_init -no_splash -exit -python flow/checks/check_views.py $(1) --tech-lef $(TECH_LEF) \
+	--block slow=$(VIEW_REPORTS)/block_slow.txt --block fast=$(VIEW_REPORTS)/block_fast.txt \
+	--sta $(STA) --threads $(VIEW_THREADS) --work $(2)
+
+view_check: $(BACK_REPORTS)/view_check.txt
+
+$(VIEW_REPORTS)/block_%.txt: $(HANDOFF)/$(TOP).v $(VIEW_SPEF) $(HANDOFF)/model.sdc flow/checks/view_timing.tcl
+	@mkdir -p $(@D)
+	VIEW_LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS)) $(MACRO_LIBS)" VIEW_NETLIST=$(HANDOFF)/$(TOP).v \
+	VIEW_TOP=$(TOP) VIEW_SDC=$(HANDOFF)/model.sdc VIEW_SPEF=$(VIEW_SPEF) OUTPUT=$@.part \
+		$(STA) -threads $(VIEW_THREADS) -no_init -no_splash -exit flow/checks/view_timing.tcl > $(@D)/block_$*.log 2>&1
+	mv $@.part $@
+
+$(BACK_REPORTS)/view_check.txt: $(HANDOFF_VIEWS) $(HANDOFF)/model.sdc $(VIEW_BLOCK) $(PLATFORM)/checked \
+		flow/checks/check_views.py flow/checks/view_timing.tcl flow/checks/check_floorplan.py
+	$(call check_view,$(HANDOFF),$(VIEW_REPORTS)/model) | tee $@.log
+	mv $@.log $@
