@@ -55,7 +55,7 @@ def netlist_ports(path, top):
     declared = {}
     declarations = []
     with open(path) as handle:
-        for number, line in enumerate(handle, 1):
+        for line in handle:
             if names is None:
                 if header or re.match(rf"^\s*module\s+{re.escape(top)}\b", line):
                     header += line
