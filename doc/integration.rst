@@ -40,6 +40,81 @@ the slow corner's clock-to-output. The models are written from a copy of
 The memory macros have a typical view only, which both corners read, so
 every arc that crosses a macro is an estimate.
 
+The arcs of each model count from the clock ports and carry the block's
+clock tree inside them. A setup value is the delay from the port to a
+register less that register's clock latency, plus its setup time, and a
+hold value is the latency less the delay, plus the hold time, each the
+largest over the port's registers. A clock-to-output value runs from the
+clock port through the tree and the launching register to the port, for the
+load on the table's axis. The values are nominal, because
+``write_timing_model`` sets the derates, port budgets and port loads of the
+SDC aside while it writes them. Read with a propagated clock, the arcs
+apply as written. With an ideal clock OpenSTA takes the latency of the
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs back out of them,
+as it would for registers on an ideal clock (clock to ``pix_valid`` 85 ps
+instead of 481 ps in the SS model of run 20, at 8 fF).
+
+``make view_check`` holds the views to the design. It reads the LEF
+abstract against the ports of the hand-off netlist, the pin edges of
+section 2 and the derived technology. It times each model in a wrapper and
+the block itself (the hand-off netlist and SPEF with the corner's cell
+libraries and the macros' view) in OpenSTA, both under ``model.sdc``
+without its port budgets and derates and with every port's delay at zero.
+``make view-selftest`` shows the check failing on damaged copies of the
+views: a pin moved to the wrong edge, an obstruction on M8 and a setup arc
+made 20 ps later. Both run among the project's own checks of
+``make signoff``. The items are listed below.
+
+.. table:: View check items
+
+   ======================  ===============================================================
+   Item                    Requirement
+   ======================  ===============================================================
+   lef pins                a pin of the same name for every port of the netlist, and no
+                           other pin than the supplies ``VDD`` and ``VSS``
+   lef pin directions      the direction of the port
+   lef pin sides           every shape of a pin on the die edge of its interface
+   lef pin layers          M7 or below
+   lef size                the die of the specification's outline (section 10.1)
+   lef no shape above M7   no pin or obstruction shape on Pad or on a layer that the
+                           derived technology lacks
+   model arcs              the arcs of the block at the same corner, and no other
+   model setup, hold and   within 5 ps of the block for every port of the ``coef_``,
+   clock to output         ``pix_`` and ``apb_`` groups, clock edge and data edge
+   ======================  ===============================================================
+
+The check on run 20's views (check of commit 9263cd5) gave the largest
+differences below, model less block, in ps. Every LEF item passed, and the
+model and the block had the same 582 arcs at each corner. The block was
+timed on the hand-off SPEF, as ``make view_check`` does, and once more on
+the sign-off command's extraction of the same database (``VIEW_SPEF``).
+
+.. table:: Model less block on run 20, ps
+
+   ======  ===========  =========  =========  ================================
+   Corner  Parasitics   Setup      Hold       Clock to output
+   ======  ===========  =========  =========  ================================
+   SS      hand-off     +0.001     +0.001     -4.376 (``pix_data[37]``)
+   FF      hand-off     +0.001     -0.001     -6.018 (``pix_data[41]``), 18 of
+                                              156 arcs over 5 ps
+   SS      sign-off     -11.654    +11.570    +18.026 (``pix_data[21]``)
+   FF      sign-off     -9.116     +9.033     +9.882 (``pix_data[21]``)
+   ======  ===========  =========  =========  ================================
+
+The check therefore fails on run 20's fast model. Its clock-to-output arcs
+fall short on the pixel pins whose port wire is long: 1.57 to 1.60 kohm from
+the output buffer to the pin for ``pix_data[1]``, ``pix_data[37]`` and
+``pix_data[41]``, against 0.13 kohm for ``pix_data[15]``, whose arcs are
+within 0.7 ps at both corners. ``write_timing_model`` puts the load at the driver, so its
+tables leave out the port wire's resistance in series with the load. With
+the port loads taken out of ``model.sdc`` on both sides, the fast model and
+the block agree within 0.001 ps on every arc. The models follow the hand-off
+SPEF that they are written from, which the derived stack's rules extract.
+The sign-off command extracts with the kit's rules and its own via
+resistances. Timed on its SPEF, the block differs from the models by up to
+11.7 ps in setup and hold and 18.0 ps in clock to output, and 132 of the
+214 setup arcs are over 5 ps at both corners.
+
 2. Outline, pins and layers
 ===========================
 
