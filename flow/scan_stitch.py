@@ -264,6 +264,42 @@ def port_net(block, name):
         net = output
 
 
+# The placement stage buffers every connected input port, and scan_in had
+# no load then. Run 21's sign-off failed port_buffers at scan_in[5], the one
+# chain input that hold repair left without a buffer, so each scan_in gets
+# the other inputs' buffer here, at its pin.
+PORT_BUFFER = "BUFx4_ASAP7_75t_L"
+
+
+def buffered_port_net(block, name):
+    """Net behind the input port's buffer, adding the buffer if it has none."""
+    net = port_net(block, name)
+    bterm = block.findBTerm(name)
+    if net is None or bterm is None or net.getName() != bterm.getNet().getName():
+        return net
+    master = block.getDataBase().findMaster(PORT_BUFFER)
+    if master is None:
+        error(f"no master {PORT_BUFFER}")
+        return None
+    buffer = odb.dbInst_create(block, master, f"scan_input_buffer_{plain(name).replace('[', '_').replace(']', '')}")
+    x, y = bterm_centre(bterm)
+    core = block.getCoreArea()
+    buffer.setLocation(min(max(int(x), core.xMin()), core.xMax() - master.getWidth()),
+                       min(max(int(y), core.yMin()), core.yMax() - master.getHeight()))
+    buffer.setPlacementStatus("PLACED")
+    for iterm in buffer.getITerms():
+        supply = {"POWER": "VDD", "GROUND": "VSS"}.get(iterm.getMTerm().getSigType())
+        if supply:
+            if block.findNet(supply) is None:
+                error(f"no supply net {supply}")
+                return None
+            iterm.connect(block.findNet(supply))
+    signal_iterms(buffer, "INPUT")[0].connect(net)
+    output = odb.dbNet_create(block, f"{plain(name).replace('[', '_').replace(']', '')}_buffered")
+    signal_iterms(buffer, "OUTPUT")[0].connect(output)
+    return output
+
+
 def free_scan_output(block, index):
     """Finds the tie cell that drives scan_out[index], possibly through
     buffers, and detaches its load. Returns the pin or port to connect."""
@@ -460,7 +496,7 @@ def main():
     rows = []
     removed_ties = 0
     for index, flops in enumerate(chains):
-        net = port_net(block, f"scan_in[{index}]")
+        net = buffered_port_net(block, f"scan_in[{index}]")
         freed = free_scan_output(block, index)
         if net is None or freed is None:
             continue
