@@ -229,3 +229,36 @@ stages' own figures:
 
 The tree and repair stages ran on 3 and 4 threads, before the stages
 recorded their peak memory.
+
+6. Sign-off
+===========
+
+``signoff run`` read run 21's ECO database with the checks listed below
+(``--only``, 12 cores, one run), on the flow of commit ``9ec5fcf``.
+
+.. table:: Sign-off on run 21
+
+   ===========  =======  ==========================================================
+   Check        Verdict  Finding
+   ===========  =======  ==========================================================
+   size         PASS     178,204 cells against 360,000
+   rtl          PASS     7 of 7 items
+   drc          FAIL     3 of 4: on 250 of 1,248 windows no judged marker; only the
+                         stale pending row of the V1.S.2 markers failed, now removed
+   electrical   OPEN     12 of 13: ``scan_in[5]`` meets a flop with no port buffer
+   parasitics   PASS     3 of 3 items
+   slack        PASS     36 of 36: setup +0.635 ps at SS, hold +1.061 ps at FF
+   corners      PASS     11 of 11 items
+   lvs          PASS     7 of 7 items
+   clocks       OPEN     14 of 16: clock slew at TT 61.562 ps against 60 ps, 13 pins
+   ===========  =======  ==========================================================
+
+The project's floorplan check on the same database finds no pair of
+ICGx8DC cells in adjacent rows anywhere on the die (there is no ICGx8DC
+left), against 937 pairs on run 20; the deck's sample found no V1.S.2
+marker. The 13 pins over the clock slew limit hang on two ICGx5 gates at
+the full load of the clone limits (32 registers over 10.6 x 14.9 um, and
+24 over 20.0 x 15.4 um), so a lower fanout limit or span is the next step.
+The register skew did not improve on the routed wires (110.0 ps), and W5's
+clock now lands 8.8 ps after its registers. The scan stitch had left
+``scan_in[5]`` without a buffer; it now adds one at each scan input.

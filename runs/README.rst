@@ -72,6 +72,9 @@ Cell area excludes the 19 macros (40,563 um2).
    20   run 19 from its tree, far-    detailed route  +0.2      0.0           -0.0      0         0       206,526     32,131
         load slew buffers at global   (9 passes),
         routing                       ECO, GDS
+   21   19's placement, gate clones   detailed route  +0.2      0.0           +2.9      0         0       209,544     32,211
+        by a 20 um span, no ICGx8DC   (9 passes),
+                                      ECO, GDS
    ===  ============================  ==============  ========  ============  ========  ========  ======  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
@@ -447,3 +450,15 @@ job (commit a8104ec), but 39.5 s and 44.2 s beside the detailed router
 (commit 836e67a) and 45 s in the whole sign-off run, against 40 s. The workload run loads all 33 weight tables
 once, with ``core_clk`` on the APB edges, and every test that needs weights
 follows the sustained mix in that run.
+
+Run 21 (runs/21_clock_gates.rst) rebuilds the clock tree on run 19's
+placement to remove the cause of three open items: gate clones that drove
+registers spread over 30 to 40 um (run 20's clock slew misses) and the
+ICGx8DC size that the last stage gave most of them (its V1.S.2 markers and
+part of the area). With clones cut at a 20 um span and gates up to ICGx5,
+the clock slew at TT fell from 133.06 ps at 74 pins to 61.56 ps at 13, the
+V1.S.2 markers are gone, and so are all 937 stacked ICGx8DC pairs of run
+20. Utilization stays at 61.6%, and the register skew on the routed wires
+at 110.0 ps. Sign-off passes slack (+0.635 ps at SS after the Vt swap ECO,
+hold +1.061 ps at FF), LVS and the RTL comparison; its electrical check
+found scan_in[5] without a port buffer, which the scan stitch now adds.

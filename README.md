@@ -9,28 +9,28 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 19 SRAM macros, built on the ASAP7 kit with the top two metal layers removed
 (M1 to M7), for 1.06 GHz at the slow corner.
 
-![Layout](runs/layout_routed.png)
+![Floorplan](runs/layout_floorplan.png)
 
-Routed layout of run 20 (RTL of commit 05d504c, flow of commit 65867fc),
-drawn from its GDS by flow/gds_image.py at 0.38 um per pixel: M2 blue, M3
-green, M4 yellow, M5 orange, M6 magenta (dotted), M7 grey (coarsely dotted,
-grid straps only). M6 is the only layer that runs east to west over the
-macros, which fill the south and middle of the core. The memory macros have no layout in
-the kit and stand as black boxes. The placed layout of run 14 is
-runs/layout_placed.png.
+Run 21's routed database (RTL of commit 05d504c, flow of commit 9ec5fcf),
+drawn by `make picture-floorplan`: the 19 memory macros by their names in
+the specification (thick edge: pins), standard cells by unit, M7 straps as
+hairlines. Data flows from the coefficient input at the west edge through
+the dequantizer and the lanes to the pixel store and converter in the east.
+The routed layers of run 20 are drawn in runs/layout_routed.png.
 
 The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check. Run 20 (run 19's placement and clock tree, with
-far-load slew buffers added at global routing) routes signals and the
-clock on M2 to M6, with M7 left to the grid, and ends with no violation in
-the router's own count after nine passes. Sign-off checks on run 20 pass
-slack in every mode at SS, TT and FF (setup +10.709 ps at SS, hold
-+0.798 ps at FF), electrical (no slew or capacitance miss), LVS, routing
-(no rule violation, open or short), the RTL comparison, corners and
-parasitics, and the static drop (VDD 2.758%, VSS 2.301% against 3%, an estimate on
-typical-only macro views). DRC finds only three V1 corner spacings. The clock slew at TT
-(74 pins over 60 ps), the clock tree limits and utilization stay
-open (signoff/pending, runs/20_routed.rst and runs/19_routed.rst).
+bars and the mutant check. Run 21 builds a new clock tree on run 19's
+placement, with clock gates cloned by a 20 um span and no ICGx8DC, and
+routes to no violation. Sign-off checks on run 21 pass slack in every mode
+at SS, TT and FF (setup +0.635 ps at SS, hold +1.061 ps at FF), LVS, the
+RTL comparison, corners, parasitics and size; DRC has no judged finding on
+its windows, and its stale pending row is removed. Open at run 21: the clock
+slew at TT (61.56 ps at 13 pins against 60 ps, from 133.06 ps at 74 pins on
+run 20), one scan input without a port buffer (electrical, mended in the
+scan stitch for the next run), utilization (61.6% against 60%), the clock
+tree limits of the project, and the fast timing model's clock-to-output
+(6.0 ps short at one pixel output). Each stands in signoff/pending with its
+figure; runs/21_clock_gates.rst holds the details.
 
 ## Targets and results
 
@@ -42,16 +42,16 @@ crosses a macro is an estimate as well.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | sign-off on run 20's ECO database: the slack check passes every item, setup +10.709 ps at SS (func and shift); flow's own report -33.2 ps before and +0.2 ps after the Vt swap ECO (830 cells). Run 19: +8.688 ps at SS, +134.0 ps at TT, +142.0 ps at FF after its ECO | `signoff run --only slack,electrical` on run 20, runs/20_routed.rst, runs/19_routed.rst |
-| Hold at FF | slack >= 0 | sign-off on run 20's ECO database: every hold item passes in func and shift, worst +0.798 ps at FF, after the ECO's hold step (81 cells to a slower Vt; flow's report -7.0 ps before it). Run 19: +1.394 ps after its hold step, -0.684 ps before it | run 20, as above |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | sign-off on run 21's ECO database: the slack check passes 36 of 36 items, setup +0.635 ps at SS in func (+534.9 ps in shift); flow's own report -30.7 ps before and +0.2 ps after the Vt swap ECO (443 cells). Run 20: +10.709 ps | `signoff run --only ...,slack,...` on run 21, runs/21_clock_gates.rst |
+| Hold at FF | slack >= 0 | sign-off on run 21's ECO database: every hold item passes in func and shift, worst +1.061 ps at FF; the ECO's hold step moved no cell (flow's report +2.9 ps). Run 20: +0.798 ps | run 21, as above |
 | Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
 | Cells | 180,000 (plan, corrected after the first synthesis at `LANES` = 4), 360,000 (sign-off bar) | PASS: 178,204 by the sign-off count (buffers and ties aside; the synthesis of commit f198a84, runs 18 to 20), 195,219 with buffers and ties; 206,526 placed cells in run 20 after the ECO; per unit in doc/specification.rst section 1 | `signoff run --only size` on run 20 (2 of 2 items) |
-| SLVT share | <= 25% of cells | 2.5% after the Vt swap ECO of run 20 (5,208 of 206,526 cells) | run 20, project floorplan check |
+| SLVT share | <= 25% of cells | 3.5% after the Vt swap ECO of run 21 (7,339 of 209,544 cells) | run 21, project floorplan check |
 | Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; signals and clock on M2 to M6 and no signal wire on M7 (runs 19 and 20); grid 23.5% of M6 and 27.5% of M7 tracks, M7 straps 0.608 um (commits b83b175, ad86875) | flow/derive_platform.py, project floorplan check on run 20's ECO database |
-| Global routing | no overflow | 0 (runs 19 and 20; M5 24.8%, M6 24.5% used) | runs 19 and 20 |
-| Detailed routing | no violation | 0 in the router's own count after nine passes (78 min on 12 threads, peak 47.4 GB), no wire on M7; sign-off routing passes every item (no rule violation, open or short), LVS passes | run 20, `signoff run --only lvs,routing,drc` |
-| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps, gated branch spread <= 30 ps, macros 20 to 60 ps ahead (project limits) | on run 20's extracted wires (tree trial E, as run 19): insertion 325.0 to 431.5 ps, skew 106.5 ps, branch means 329.6 to 426.2 ps; 16 of 19 macros in their window, W2, W3 and W6 only 14.7, 18.1 and 10.5 ps ahead; sign-off clocks check: 14 of 16 items pass, clock slew at TT 133.06 ps against 60 ps (74 of 31,631 pins) | run 20, flow/checks/check_clock_tree.py and `signoff run --only clocks`; runs/20_routed.rst |
+| Global routing | no overflow | 0 (runs 19 to 21) | runs 19 to 21 |
+| Detailed routing | no violation | 0 in the router's own count after nine passes (83 min on 12 threads, peak 46.9 GB), no wire on M7; sign-off LVS passes (run 21); the routing check on run 20 passed every item | run 21, runs/21_clock_gates.rst |
+| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps, gated branch spread <= 30 ps, macros 20 to 60 ps ahead (project limits) | on run 21's extracted wires (gate clones by a 20 um span, no ICGx8DC): insertion 314.3 to 424.3 ps, skew 110.0 ps, branch means 315.5 to 424.2 ps; 16 of 19 macros in their window, W5 +8.8 ps, P0 -16.3 ps, T3 -19.4 ps. Run 20: 325.0 to 431.5 ps, 106.5 ps | run 21, flow/checks/check_clock_tree.py; runs/21_clock_gates.rst |
 | Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs took 30.1 s and 29.9 s together in two bench checks alone, as `make test` runs them, beside three sign-off runs and a routing run (commit b304aab, tb/README.rst section 2); earlier, 73 s in a CI run of commit 9844789 that ran the bench beside seven other check jobs; CI keeps no output of a passing run, so its own figure is not known | `signoff run --only lock,design,bench` |
 | Gate-level simulation | every bench run on both netlists, four starts each | every run passes on the synthesized netlist and on run 15's final netlist; not run on run 18 | whole sign-off run on run 15, commit a8104ec |
 | Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
