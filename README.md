@@ -57,7 +57,7 @@ crosses a macro is an estimate as well.
 | Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
 | Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
 | Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | sign-off on run 20's ECO database: VDD 2.758% (19.3 mV at clock_tap_11, (304.29, 47.79) um), VSS 2.301% (16.1 mV), both pass (run 19: 2.762% and 2.303%); estimates, the macros have typical views only | `signoff run --only size,ir` on run 20, runs/20_routed.rst, runs/grid_ir.rst |
-| Sign-off | SIGNOFF PASS | not signed off. Run 20, checks run by groups: slack, electrical, lvs, routing, rtl, corners and parasitics pass (electrical failed only its pending row, which nothing failed under any more and which was removed); drc open on 3 V1.S.2 markers; size passes on the corrected bar of 360,000 (its pending row removed); clocks open on the clock slew at TT (133.06 ps at 74 pins against 60 ps), its other 14 items pass; ir passes (VDD 2.758%, VSS 2.301%); the function checks passed in the CI run of commit fc7c4db (995 s). The last whole run (run 15) ended SIGNOFF FAIL | runs/20_routed.rst, runs/19_routed.rst, runs/15_routed.rst |
+| Sign-off | SIGNOFF PASS | not signed off. Run 21, one `signoff run --only` over eleven checks on 12 cores: size, rtl, slack, corners, parasitics and LVS pass; drc has no judged marker on its windows (it failed only its stale pending row, now removed); clocks open on the clock slew at TT (61.562 ps at 13 pins against 60 ps), its other 14 items pass; electrical open on scan_in[5] without a port buffer; ir and routing see the Static IR drop row and runs/21_clock_gates.rst. The function checks passed in the CI run of commit 098983c (867 s). The last whole run (run 15) ended SIGNOFF FAIL | runs/21_clock_gates.rst, runs/README.rst |
 
 ## Open items
 
