@@ -251,7 +251,12 @@ recorded their peak memory.
    corners      PASS     11 of 11 items
    lvs          PASS     7 of 7 items
    clocks       OPEN     14 of 16: clock slew at TT 61.562 ps against 60 ps, 13 pins
+   ir           PASS     VDD 2.617%, VSS 2.187% (estimates: typical macro views)
+   routing      PASS     7 of 7 items
    ===========  =======  ==========================================================
+
+The run took 7,442 s on 12 cores (routing 7,425 s and ir 7,223 s the
+longest), with at most 30.5 GB of the machine's memory in use.
 
 The project's floorplan check on the same database finds no pair of
 ICGx8DC cells in adjacent rows anywhere on the die (there is no ICGx8DC

@@ -22,8 +22,9 @@ The design is **not signed off**. The RTL passes its testbench, its coverage
 bars and the mutant check. Run 21 builds a new clock tree on run 19's
 placement, with clock gates cloned by a 20 um span and no ICGx8DC, and
 routes to no violation. Sign-off checks on run 21 pass slack in every mode
-at SS, TT and FF (setup +0.635 ps at SS, hold +1.061 ps at FF), LVS, the
-RTL comparison, corners, parasitics and size; DRC has no judged finding on
+at SS, TT and FF (setup +0.635 ps at SS, hold +1.061 ps at FF), LVS,
+routing, the static drop (VDD 2.617%, VSS 2.187%, estimates), the RTL
+comparison, corners, parasitics and size; DRC has no judged finding on
 its windows, and its stale pending row is removed. Open at run 21: the clock
 slew at TT (61.56 ps at 13 pins against 60 ps, from 133.06 ps at 74 pins on
 run 20), one scan input without a port buffer (electrical, mended in the
@@ -56,8 +57,8 @@ crosses a macro is an estimate as well.
 | Gate-level simulation | every bench run on both netlists, four starts each | every run passes on the synthesized netlist and on run 15's final netlist; not run on run 18 | whole sign-off run on run 15, commit a8104ec |
 | Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
 | Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
-| Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | sign-off on run 20's ECO database: VDD 2.758% (19.3 mV at clock_tap_11, (304.29, 47.79) um), VSS 2.301% (16.1 mV), both pass (run 19: 2.762% and 2.303%); estimates, the macros have typical views only | `signoff run --only size,ir` on run 20, runs/20_routed.rst, runs/grid_ir.rst |
-| Sign-off | SIGNOFF PASS | not signed off. Run 21, one `signoff run --only` over eleven checks on 12 cores: size, rtl, slack, corners, parasitics and LVS pass; drc has no judged marker on its windows (it failed only its stale pending row, now removed); clocks open on the clock slew at TT (61.562 ps at 13 pins against 60 ps), its other 14 items pass; electrical open on scan_in[5] without a port buffer; ir and routing see the Static IR drop row and runs/21_clock_gates.rst. The function checks passed in the CI run of commit 098983c (867 s). The last whole run (run 15) ended SIGNOFF FAIL | runs/21_clock_gates.rst, runs/README.rst |
+| Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | sign-off on run 21's ECO database: VDD 2.617% (18.3 mV at clkbuf_6_47__f_core_clk, (345.22, 107.19) um), VSS 2.187% (15.3 mV), both pass (run 20: 2.758% and 2.301%); estimates, the macros have typical views only | `signoff run --only ...,ir,...` on run 21, runs/21_clock_gates.rst, runs/grid_ir.rst |
+| Sign-off | SIGNOFF PASS | not signed off. Run 21, one `signoff run --only` over eleven checks on 12 cores: size, rtl, slack, corners, parasitics and LVS pass; drc has no judged marker on its windows (it failed only its stale pending row, now removed); clocks open on the clock slew at TT (61.562 ps at 13 pins against 60 ps), its other 14 items pass; electrical open on scan_in[5] without a port buffer; ir passes (VDD 2.617%, VSS 2.187%) and routing passes 7 of 7; the run took 7,442 s at 30.5 GB peak. The function checks passed in the CI run of commit 098983c (867 s). The last whole run (run 15) ended SIGNOFF FAIL | runs/21_clock_gates.rst, runs/README.rst |
 
 ## Open items
 
