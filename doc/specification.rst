@@ -814,7 +814,7 @@ Scan is full scan. Chains 0 to 15 hold the ``core_clk`` flops, balanced in
 length, and chain 16 holds the ``apb_pclk`` flops. Synchronizer stages are
 not scanned, while the units' core reset copies are. Clock gates sit behind
 ``clock_gate`` wrappers at each lane, each store's port registers and each
-unit, and ``scan_en`` drives their test enable. In layout every gate that drives more than 32 registers, or
+unit, and ``scan_en`` drives their test enable. In layout every gate that drives more than 20 registers, or
 whose registers spread over more than 20 um in x or y, is cloned, one copy
 for each cluster of them, placed at the cluster's centroid, so that the
 clock tree sees gated branches of even depth and no gate drives a long

@@ -22,7 +22,13 @@ export MACRO_LEAD_PS           ?= 40
 export CTS_MACRO_END_BUFFER    ?= 12f
 export CTS_BALANCE_ROUNDS      ?= 5
 export CTS_BALANCE_GATES       ?= 0
-export CTS_GATE_FANOUT         ?= 32
+# Run 21's two worst clock pins (61.56 ps at TT against 60) hung on ICGx5
+# gates with 24 registers over 20.0 x 15.4 um and 32 over 10.6 x 14.8 um.
+# A linear fit of run 21's extracted TT slew per ICGx5 gate (registers and
+# span, plus its largest miss of 24 ps) bounds run 21's worst gate at
+# 65.6 ps and, on the tree stage of this limit (364 more gates), the worst
+# at 55.7 ps (runs/22_whole_run.rst, section 1).
+export CTS_GATE_FANOUT         ?= 20
 # Run 20's worst clock pins (133.06 ps at TT against 60) were registers of
 # gate clones that drove 12 to 24 registers over 35 to 40 um; on run 20's
 # extracted wires no gate of 20 um span or less had a pin over 48 ps, and

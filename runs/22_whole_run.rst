@@ -1,0 +1,47 @@
+Run 22: the whole sign-off run from a clean checkout
+=====================================================
+
+Run 22 is one ``make signoff SIGNOFF_RECORD=--record`` from a clean
+checkout of the commit that carries this record's first section, into an
+empty build folder, with the default ``THREADS`` = 12 and
+``SIGNOFF_JOBS`` = 12. Nothing in it was started by hand.
+
+1. Clock gate fanout 20
+-----------------------
+
+Run 21's sign-off failed the TT clock slew limit (60 ps) at 13 pins, all
+on two ICGx5 gates:
+
+=========================================  ==========  ============  ==========
+gate net (run 21, ECO database)            registers   span (um)     TT slew
+=========================================  ==========  ============  ==========
+input writer quarter 22                    24          20.0 x 15.4   61.562 ps
+lane 2 select gate, clone 2                32          10.6 x 14.8   60.869 ps
+=========================================  ==========  ============  ==========
+
+The figures were read with OpenSTA on run 21's ECO database with the
+sign-off command's TT SPEF and the TT libraries; the worst pin
+(61.5618 ps at ``u_transpose_store/u_input_writer/g_quarter[22].value[6]``)
+equals the command's figure. On the tree stage's placement estimate the
+same pins read 26.2 ps, so the estimate can't judge this limit, and the
+gates were judged by their load instead.
+
+A least-squares fit of the extracted TT slew of run 21's 2,227 ICGx5 gates
+against their register count and half-perimeter span gives
+5.64 + 0.882 n + 0.301 (w + h) ps, which misses the measured slew by at
+most 24.1 ps. With that miss added, the fit bounds run 21's worst gate at
+65.6 ps (measured 60.9 to 61.6 ps at the top gates). Two trials of the tree
+stage on run 19's placement, with the same bound:
+
+==================  ==========  =====================  ==================
+gate fanout limit   gates       worst bound (ICGx5)    worst gate
+==================  ==========  =====================  ==================
+32 (run 21)         4,598       65.6 ps                32 over 25.4 um
+20                  4,962       55.7 ps                19 over 30.7 um
+16                  5,044       54.5 ps                16 over 35.4 um
+==================  ==========  =====================  ==================
+
+The limit is set to 20: it splits both of run 21's gates in two and keeps
+the bound under 60 ps for 364 more gates (16 gains 1.2 ps for 82 more).
+The gates' area counts against utilization, which run 21 already missed
+by 1,922.5 um2; the whole run below measures both.
