@@ -162,6 +162,59 @@ registers keeps them. ``shift.sdc`` times scan shift with both clocks at
 stitched chains and their order are written to
 ``build/flow/scan/chains.txt`` and ``chain_order.txt``.
 
+Clock arrival at the registers
+------------------------------
+
+The sign-off command's timing of run 21's ECO database (its own extraction,
+mode func) gives these arrivals at the register clock pins; the port
+budgets count from the reference register, the one nearest the mean. The
+clock ports are driven by the SDC's driving cell (BUFx2 on every input);
+the chip's clock latency up to the port adds to every figure. The macros'
+clock pins are not in the table.
+
+.. table:: Clock arrival at the register pins, run 21, ps
+
+   =========  ======  =========  ========  =====  ======  =========
+   clock      corner  registers  earliest  mean   latest  reference
+   =========  ======  =========  ========  =====  ======  =========
+   core_clk   SS      31,556     283.4     322.9  370.9   322.9
+   core_clk   TT      31,556     228.7     261.6  305.3   261.6
+   core_clk   FF      31,556     199.7     230.3  272.4   230.3
+   apb_pclk   SS      75         100.2     102.1  103.8   102.1
+   apb_pclk   TT      75         75.4      77.0   78.1    77.0
+   apb_pclk   FF      75         62.5      64.0   65.2    64.0
+   =========  ======  =========  ========  =====  ======  =========
+
+The table is written by ``flow/clock_arrivals.py`` from the command's
+timing folder (``python3 flow/clock_arrivals.py OUT``, where OUT is the
+``--out`` folder of ``signoff run``).
+
+Power
+-----
+
+The sign-off command's power at TT, averaged over the workload bench run's
+sustained traffic (``[power]`` in ``signoff/yatton_idct.toml``), on run 21's
+ECO database. It is an estimate: the macros have typical views only, and
+their internal power is the larger part of the total.
+
+.. table:: Power by kind of cell, run 21, TT, mW
+
+   ==========  =======  ========  =========  =======  ======  =====
+   kind        cells    internal  switching  leakage  total   share
+   ==========  =======  ========  =========  =======  ======  =====
+   macros      19       54.22     0.12       2.449    56.79   49.3%
+   clock tree  6,690    16.61     14.01      0.264    30.88   26.8%
+   registers   31,631   11.50     0.79       0.090    12.38   10.8%
+   logic       171,223  5.52      9.43       0.109    15.06   13.1%
+   all                                                115.10
+   ==========  =======  ========  =========  =======  ======  =====
+
+The clock tree is every buffer, inverter and clock gate on the trace from
+``core_clk`` and ``apb_pclk`` to the first register or macro pin in the
+command's netlist; logic holds the repair and hold buffers. Taps and fill
+draw no power in the command's list. The table is written by
+``flow/power_split.py`` from the same folder.
+
 5. Start-up
 ===========
 
