@@ -45,3 +45,40 @@ The limit is set to 20: it splits both of run 21's gates in two and keeps
 the bound under 60 ps for 364 more gates (16 gains 1.2 ps for 82 more).
 The gates' area counts against utilization, which run 21 already missed
 by 1,922.5 um2; the whole run below measures both.
+
+2. Utilization: the placement's buffers
+---------------------------------------
+
+Run 21's record counts 1,476.5 um2 of repair buffers at the repaired tree.
+An odb count by name on run 21's repaired tree database puts 1,351.9 um2
+of them (14,431 buffers named ``place*``) in global placement: the
+timing-driven placer runs a repair of slew and capacitance at each
+timing step and keeps its buffers (10,392 buffers in 3,015 nets, then
+2,822 in 1,625, in run 19's placement log). The repair after placement
+then adds only 213 buffers in 116 nets, and the repair after the tree
+1,412 in 443 nets (239 of them, 76.6 um2, on ``scan_en``).
+
+One trial asked whether the placer's buffers are needed at the final
+placement: global placement on run 19's scan database with
+``-keep_resize_below_overflow 0`` (the placer's repair then only weights
+nets and is undone), followed by the flow's repair (margins 20%), on 3
+threads:
+
+.. table:: Placement with and without the placer's buffers (run 19's inputs)
+
+   ====================================  =============  ==============
+   Figure                                flow (run 19)  trial
+   ====================================  =============  ==============
+   buffers from global placement         13,214         0
+   buffers from the repair that follows  213            22,895
+   slew violations before that repair    118            5,363
+   area after the repair                 70,022 um2     72,431 um2
+   utilization                           59%            61%
+   worst setup slack (placement RC)      -37.0 ps       -1,358.4 ps
+   ====================================  =============  ==============
+
+Without the placer's buffers the nets that it buffered still break the
+slew limit at the final placement, and the repair needs 2,409 um2 more
+and leaves the timing far off, since the placer had weighted the nets
+without their buffers. The placer's buffers are therefore kept; the
+utilization item stays open (section 5).
