@@ -166,7 +166,7 @@ $(eval $(call stage,3_pdn,flow/pdn.tcl,$(BUILD)/2_tapcell.odb,,))
 $(eval $(call stage,4_scan,flow/scan_swap.tcl,$(BUILD)/3_pdn.odb,$(NETLIST),))
 $(eval $(call stage,5_1_global_place,flow/global_place.tcl,$(BUILD)/4_scan.odb,$(SDC_FUNC),$(PLACE_DENSITY) $(GPL_TIMING_DRIVEN)))
 $(eval $(call stage,5_2_repair_design,flow/repair_design.tcl,$(BUILD)/5_1_global_place.odb,$(SDC_FUNC),))
-$(eval $(call stage,5_3_placed,flow/detail_place.tcl,$(BUILD)/5_2_repair_design.odb,,))
+$(eval $(call stage,5_3_placed,flow/detail_place.tcl,$(BUILD)/5_2_repair_design.odb,flow/port_buffers.tcl,))
 
 floorplan: $(BUILD)/1_floorplan.odb
 tapcell:   $(BUILD)/2_tapcell.odb

@@ -3,8 +3,10 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 load_stage
 
+place_output_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -82,3 +82,35 @@ slew limit at the final placement, and the repair needs 2,409 um2 more
 and leaves the timing far off, since the placer had weighted the nets
 without their buffers. The placer's buffers are therefore kept; the
 utilization item stays open (section 5).
+
+3. Output port buffers at their pins (after run 22)
+---------------------------------------------------
+
+The view check failed on run 20's fast timing model by 6.018 ps at
+``pix_data[41]``: the model puts the port load at the driver, and the
+port wire beyond the output buffer holds 1.57 to 1.60 kohm. An odb query
+of run 21's ECO database gives the cause: the placer pulls each output
+buffer toward the logic that drives it, 49.4 um from its pin on average
+(``pix_data[41]``: 47.9 um). From the commit after run 22's,
+``flow/port_buffers.tcl`` moves each output port's buffer onto the core
+row nearest its pin ahead of the detailed placement, which legalizes it.
+
+.. table:: Output buffers on run 19's placement (placement RC, SS)
+
+   ==========================================  ===========  ==========
+   Figure                                      flow         with move
+   ==========================================  ===========  ==========
+   buffers moved                               --           78
+   mean distance, output pin to its driver     17.4 um      3.1 um
+   worst distance                              51.6 um      4.0 um
+   ``pix_data[41]`` to its buffer              47.9 um      3.3 um
+   worst setup slack, all paths                -34.15 ps    -34.15 ps
+   worst setup slack to an output              +270.2 ps    +264.0 ps
+   worst hold slack to a ``core_clk`` output   +111.4 ps    +130.1 ps
+   design area                                 70,022 um2   70,022 um2
+   ==========================================  ===========  ==========
+
+(The 17.4 um mean counts the 24 outputs without a buffer at this stage:
+seven constant ``apb_prdata`` bits and the 17 ``scan_out`` pins, which the
+scan stitch connects after the tree.) The move is not in run 22, which ran
+the commit before it; the view check there judges the old placement.
