@@ -30,6 +30,11 @@ rebuilds them from the committed sources.
    ``yatton_idct_fast.lib``  ``write_timing_model`` at FF (flow/handoff_lib.tcl)
    ``func.sdc``              functional mode constraints, as in ``constraints/``
    ``shift.sdc``             scan shift mode constraints, as in ``constraints/``
+   ``derive_platform.py``    the script that derives the seven-layer stack (M1 to M7) from the
+                             kit at build time, as in ``flow/``
+   ``runs.rst``              the table of runs and their summaries, as in ``runs/README.rst``
+   ``signoff.csv``           the sign-off command's recorded figures, as in ``runs/``
+   ``MANIFEST.txt``          every file above with its SHA-256, and the commit that built them
    ========================  =====================================================================
 
 Each timing model is written in an OpenROAD session of its own with only

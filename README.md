@@ -87,7 +87,7 @@ at build time under `build/`.
 | `make model` | weight map, vectors, cycle model and model tests |
 | `make place` | synthesis, floorplan, power grid, scan flop swap and placement |
 | `make gds` | clock tree, scan stitch, repair, routing, fill, final views, ECO and GDS |
-| `make handoff` | the hand-off views of the ECO stage's database under `build/flow/handoff/`: GDS, LEF abstract, netlist, SPEF, SDC of both modes and a timing model at SS and at FF (doc/integration.rst) |
+| `make handoff` | the hand-off views of the ECO stage's database under `build/flow/handoff/`: GDS, LEF abstract, netlist, SPEF, SDC of both modes and a timing model at SS and at FF (doc/integration.rst), beside the stack script, the run records and a manifest of SHA-256 sums with the commit |
 | `make view_check` | the hand-off views against the design: the LEF abstract's pins, edges, layers and size, and each timing model against the block's own port timing at its corner (doc/integration.rst); `make view-selftest` runs the check on damaged views |
 | `make signoff` | everything to GDS, then the project's own checks one after the other beside `signoff run` on 12 cores; every stage, each check and the command append their time and peak memory to build/flow/logs/times.txt, and the whole target its time and the machine's peak memory in use; `SIGNOFF_RECORD=--record` writes runs/signoff.csv |
 | `make picture-routed` | runs/layout_routed.png, M2 to M7 of the GDS; give it the settings of the GDS run (such as `ECO_REPAIR=0`), or it rebuilds the ECO stage first |
