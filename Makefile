@@ -425,7 +425,7 @@ SIGNOFF_RECORD ?=
 signoff-run: gds
 	@mkdir -p $(REPORTS)
 	{ status=0; for check in $(OWN_CHECKS); do \
-	    $(MEASURE) $(LOGS)/times.txt own:$$check -- $(MAKE) --no-print-directory $$check || status=1; \
+	    $(MEASURE) $(LOGS)/times.txt own:$$check -- $(MAKE) --no-print-directory -k $$check || status=1; \
 	  done; exit $$status; } > $(REPORTS)/own_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	$(MEASURE) $(LOGS)/times.txt signoff -- \
