@@ -114,3 +114,144 @@ row nearest its pin ahead of the detailed placement, which legalizes it.
 seven constant ``apb_prdata`` bits and the 17 ``scan_out`` pins, which the
 scan stitch connects after the tree.) The move is not in run 22, which ran
 the commit before it; the view check there judges the old placement.
+
+4. The flow of run 22
+---------------------
+
+Run 22 is ``make signoff SIGNOFF_RECORD=--record`` on a clean clone of
+commit fc69e4f (section 1's fanout limit and nothing else changed since
+run 21's flow), with an empty build folder, ``THREADS`` = 12 and
+``SIGNOFF_JOBS`` = 12, on this machine's 15 cores and 47 GB. The placement
+equals run 19's (its log is the same line for line), so the run differs
+from run 21 by the tree stage onward.
+
+.. table:: Stage times and peak memory of run 22 (build/flow/logs/times.txt)
+
+   ====================  ========  ==========
+   Stage                 Time (s)  Peak (MB)
+   ====================  ========  ==========
+   synth                 383       543
+   1_floorplan           12        905
+   2_tapcell             6         580
+   3_pdn                 10        738
+   4_scan                14        826
+   5_1_global_place      473       1,943
+   5_2_repair_design     67        1,447
+   5_3_placed            234       3,224
+   6_1_cts               460       2,629
+   6_2_cts_repaired      589       4,081
+   7_1_global_route      2,613     7,474
+   7_2_detail_route      5,025     47,235
+   8_filled              21        1,597
+   9_final               438       6,215
+   eco                   283       6,037
+   gds                   42        1,548
+   all stages            10,670
+   ====================  ========  ==========
+
+The flow took 2 h 58 min. Global routing itself took 9 min 30 s of its
+stage; the rest is the repair on the global routes and the incremental
+routes after it. The detailed router took 77 min on 12 threads to no
+violation and peaked at 47.2 GB, the machine's memory (section 4 of
+runs/21_clock_gates.rst: the peak follows the share routed).
+
+Tree stage: 4,331 clones, 4,962 gates (ICGx2 189, ICGx3 421, ICGx4 2,390,
+ICGx5 1,962; 1,536.2 um2 against run 21's 1,428.7 um2). The repair after
+the tree inserted 1,427 buffers in 444 nets and 6,676 hold buffers; global
+routing had no overflow (M2 54.2%, M3 51.4% of their resources). Slack in
+the flow's own reports, slow corner setup and fast corner hold:
+
+.. table:: Flow slack of run 22 (ps)
+
+   ===========================  ===========  ===========
+   Stage                        Setup WNS    Hold WNS
+   ===========================  ===========  ===========
+   global route, repaired       -16.5        +3.5
+   routed (9_final)             -37.9        -8.1
+   ECO: after the Vt swap       -33.2        +0.1
+   ===========================  ===========  ===========
+
+The ECO moved 404 cells to a faster Vt in its first round and none in its
+second (33 endpoints left, every cell on their paths already SLVT), and 58
+cells to a slower Vt for hold. Section 6 gives the cause.
+
+5. Project checks of run 22
+---------------------------
+
+``make signoff`` ran the project checks one after another beside the
+sign-off command; they took 2,499 s together.
+
+.. table:: Project checks of run 22
+
+   ====================  ========  ==========  =========================================
+   Check                 Time (s)  Peak (MB)   Result
+   ====================  ========  ==========  =========================================
+   checks                36        376         pass: placed floorplan 44 of 44
+                                               (utilization 59.3% at placement)
+   final_check           66        882         fail: utilization 61.7% of the core
+                                               (limit 60%), 43 of 44 items pass; SLVT
+                                               3.7%, 0 stacked ICGx8DC pairs
+   clock_check           86        1,854       fail at the tree stage: insertion 338.6
+                                               to 398.2 ps (mean 368.3), branch means
+                                               338.6 to 398.1 ps, L1 -19.5 ps; skew
+                                               59.6 ps passes. make stopped there and
+                                               the routed report did not run
+   scan-shift            167       1,160       pass
+   scan-shift-final      178       1,160       pass
+   four-state            50        2,060       pass
+   scan-selftest         408       2,060       pass (the damaged chain is found)
+   selftest              360       2,028       pass (each damaged input is found)
+   view_check            1,131     3,421       fail: fast model clock to output
+                                               -6.305 ps at pix_data[11] (limit 5 ps)
+   view-selftest         17        439         pass
+   ====================  ========  ==========  =========================================
+
+The routed clock check was then run by hand on run 22's database
+(``make -k build/flow/reports/clock_tree_final.txt`` in the run's clone,
+after the project checks had ended): insertion 319.4 to 395.5 ps (mean
+352.0), register skew 76.1 ps, branch means 319.4 to 395.2 ps, and L1 at
++1.2 ps against -60 to -20 ps; the other 18 macros are within. Run 21:
+314.3 to 424.3 ps, skew 110.0 ps. ``make signoff`` now runs each project
+check with ``make -k`` (commit b9533c5).
+
+6. Setup: enables of the weight port gates' clones
+--------------------------------------------------
+
+Every one of the 33 setup endpoints under zero after the ECO (OpenSTA on
+run 22's ECO database with its final SPEF, slow corner) is the enable pin
+of a clone of a weight store's port gate: ``g_weight[2]`` 15,
+``g_weight[1]`` 7, ``g_weight[0]`` 6, ``g_weight[5]`` 5. The worst:
+
+::
+
+  Startpoint: u_dequantizer/weight_request_q$_SDFF_PP0_ (core_clk, 338.2 ps)
+  Endpoint:   u_dequantizer/g_weight[2].u_port_gate/u_cell_clone11 (clock gating check,
+              clock at 277.1 ps)
+  ... u_dequantizer/_14410_/Y (OR3x4_ASAP7_75t_SL)   958.6
+      load_slew40284/Y (BUFx16f_ASAP7_75t_SL)         988.5
+      wire40283/Y (BUFx16f_ASAP7_75t_SL)             1038.7
+      wire40282/Y (BUFx16f_ASAP7_75t_SL)             1099.6
+      wire40281/Y (BUFx16f_ASAP7_75t_SL)             1139.6
+      wire40279/Y (BUFx16f_ASAP7_75t_SL)             1186.6
+      .../u_cell_clone11/ENA                          1201.9
+  slack -33.2 (VIOLATED)
+
+The cause is the clone rule. The port registers of a weight store stand
+along its macro's 166.6 um pin edge, so the 20 um span splits its port
+gate into many small clones: 26 clones for 89 registers at ``g_weight[2]``
+(3.4 registers a clone), 199 clones for the seven weight ports, the same
+in runs 21 and 22. One enable net then reaches clones spread over the
+macro's height, through a chain of long-wire buffers (about 250 ps from
+the last logic gate), and each clone's clock comes 61 ps before the
+launching register's, as a gate stands one level above its registers.
+Run 21's ECO closed the same paths to +0.2 ps by Vt; in run 22 they stood
+7 ps worse at routing and every cell on them was already SLVT.
+
+The span limit came from run 20's slew (section 1 of this record and
+runs/21_clock_gates.rst). Section 1's fit gives a better rule: clone a
+gate only as far as the bound 5.64 + 0.882 n + 0.301 (w + h) + 24.1 ps of
+each cluster stays under 60 ps. For ``g_weight[2]``'s 89 registers that
+is five clones of about 18 registers over about 35 um (bound 56 ps)
+instead of 26, with a shorter enable net and about 6.5 um2 less gate
+area a port; over the whole die it also returns gate area to the
+utilization item. Not yet run.
