@@ -815,7 +815,9 @@ length, and chain 16 holds the ``apb_pclk`` flops. Synchronizer stages are
 not scanned, while the units' core reset copies are. Clock gates sit behind
 ``clock_gate`` wrappers at each lane, each store's port registers and each
 unit, and ``scan_en`` drives their test enable. In layout every gate that drives more than 20 registers, or
-whose registers spread over more than 20 um in x or y, is cloned, one copy
+whose registers spread so far that the fitted bound of its clock slew at TT
+(5.64 + 0.882 n + 0.301 (w + h) + 24.1 ps for n registers over w x h um)
+exceeds 58 ps or their half-perimeter exceeds 40 um, is cloned, one copy
 for each cluster of them, placed at the cluster's centroid, so that the
 clock tree sees gated branches of even depth and no gate drives a long
 wire.

@@ -33,7 +33,14 @@ export CTS_GATE_FANOUT         ?= 20
 # gate clones that drove 12 to 24 registers over 35 to 40 um; on run 20's
 # extracted wires no gate of 20 um span or less had a pin over 48 ps, and
 # 11 of the 13 gates with pins over 60 ps spanned 30 to 40 um.
-export CTS_GATE_SPAN_UM        ?= 20
+# Runs 21 and 22 split by a 20 um span; from run 23 a cluster is split by
+# the bound of its TT clock slew (flow/cts.tcl, split_sinks): on run 22's
+# placement 3,754 gates instead of 4,962 (371 um2 less), worst bound
+# 57.8 ps, and setup at the repaired tree -36.1 ps instead of -63.2 ps
+# (runs/22_whole_run.rst, section 7).
+export CTS_GATE_SPAN_UM        ?= 0
+export CTS_GATE_BOUND_PS       ?= 58
+export CTS_GATE_PERIMETER_UM   ?= 40
 # Every gate is a sink of the register tree and drives its registers
 # itself, the ungated registers of each tree net get a leaf buffer, and
 # gates and leaf buffers are sized for one delay (run 16, trial F). Run
@@ -144,7 +151,7 @@ $(BACK)/$(1).odb: $(BACK_STAMPS)/$(1)
 	@test -f $$@
 endef
 
-$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_MACRO_END_BUFFER) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES) $(CTS_GATE_FANOUT) $(CTS_GATE_SPAN_UM) $(CTS_GATE_CELL) $(CTS_GATED_SUBTREES) $(CTS_BUFFER_VT) $(CTS_BUFFER_SIZES) $(CTS_BUFFER_DISTANCE_UM) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_CLUSTER_BUFFER) $(CTS_PORT_TRUNK) $(CTS_LEAF_BUFFER) $(CTS_LAST_STAGE_PS) $(CTS_LAST_STAGE_GATES) $(CTS_LAST_STAGE_BUFFERS) $(CTS_LAST_STAGE_ALIGN) $(CTS_CLUSTER_ALIGN) $(CTS_CLUSTER_DIRECT)))
+$(eval $(call backend_stage,6_1_cts,flow/cts.tcl,$(PLACED),$(SDC_FUNC) flow/clock_taps.tcl,$(MACRO_LEAD_PS) $(CTS_MACRO_END_BUFFER) $(CTS_BALANCE_ROUNDS) $(CTS_BALANCE_GATES) $(CTS_GATE_FANOUT) $(CTS_GATE_SPAN_UM) $(CTS_GATE_BOUND_PS) $(CTS_GATE_PERIMETER_UM) $(CTS_GATE_CELL) $(CTS_GATED_SUBTREES) $(CTS_BUFFER_VT) $(CTS_BUFFER_SIZES) $(CTS_BUFFER_DISTANCE_UM) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_CLUSTER_BUFFER) $(CTS_PORT_TRUNK) $(CTS_LEAF_BUFFER) $(CTS_LAST_STAGE_PS) $(CTS_LAST_STAGE_GATES) $(CTS_LAST_STAGE_BUFFERS) $(CTS_LAST_STAGE_ALIGN) $(CTS_CLUSTER_ALIGN) $(CTS_CLUSTER_DIRECT)))
 $(eval $(call backend_stage,6_2_cts_repaired,flow/repair_timing.tcl,$(SCAN_DB),$(SDC_FUNC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES) $(SETUP_REPAIR)))
 $(eval $(call backend_stage,7_1_global_route,flow/global_route.tcl,$(BACK)/6_2_cts_repaired.odb,$(SDC_FUNC) flow/load_slew.tcl,$(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST) $(MAX_ROUTING_LAYER) $(GRT_REPAIR) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(REPAIR_TNS_PCT) $(REPAIR_MAX_PASSES) $(LOAD_SLEW_MARGIN_PCT) $(LOAD_SLEW_LIMIT_PS) $(LOAD_SLEW_BUFFER)))
 $(eval $(call backend_stage,7_2_detail_route,flow/detail_route.tcl,$(BACK)/7_1_global_route.odb,,$(DRT_END_ITERATION) $(MAX_ROUTING_LAYER)))

@@ -33,12 +33,30 @@ file mkdir [file dirname $report]
 # um gives 1,544 clones on run 14's placement. A gate that drives its
 # registers without a subtree needs that span, because its delay grows with
 # the spread of its load.
+#
+# With CTS_GATE_BOUND_PS above 0, a cluster is also split while the bound
+# of its clock slew at TT exceeds that figure, or while its half-perimeter
+# exceeds CTS_GATE_PERIMETER_UM (the range the bound was fitted on). The
+# bound is the least-squares fit of run 21's extracted TT slew over its
+# 2,227 ICGx5 gates, 5.64 + 0.882 n + 0.301 (w + h) ps for n registers
+# over w x h um, plus the fit's largest miss, 24.1 ps (runs/22_whole_run.rst,
+# section 1). Run 22's 20 um span cut a weight port gate, whose registers
+# stand along a 166.6 um macro edge, into 26 clones of 3.4 registers,
+# whose one enable net then missed setup by 33.2 ps (section 6 there).
 proc split_sinks {sinks limit span} {
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && ($span <= 0 || max($width, $height) <= $span))} {
+    set n [llength $sinks]
+    set fits [expr {$n <= $limit && ($span <= 0 || max($width, $height) <= $span)}]
+    if {$fits && $::env(CTS_GATE_BOUND_PS) > 0} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set perimeter [expr {double($width + $height) / $dbu}]
+        set bound [expr {5.64 + 0.882 * $n + 0.301 * $perimeter + 24.1}]
+        set fits [expr {$bound <= $::env(CTS_GATE_BOUND_PS) && $perimeter <= $::env(CTS_GATE_PERIMETER_UM)}]
+    }
+    if {$n < 2 || $fits} {
         return [list $sinks]
     }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]

@@ -255,3 +255,37 @@ is five clones of about 18 registers over about 35 um (bound 56 ps)
 instead of 26, with a shorter enable net and about 6.5 um2 less gate
 area a port; over the whole die it also returns gate area to the
 utilization item. Not yet run.
+
+7. Trial: clones split by the slew bound (after run 22)
+-------------------------------------------------------
+
+The tree stage and the repair after it, on run 22's placement (run 19's),
+with ``CTS_GATE_SPAN_UM`` = 0 and ``CTS_GATE_BOUND_PS`` = 58 (a cluster is
+split while section 1's bound exceeds 58 ps or its half-perimeter 40 um),
+on 3 threads beside run 22's sign-off:
+
+.. table:: Tree stage by clone rule (run 19's placement)
+
+   ===================================  ============  ============
+   Figure                               run 22        trial
+                                        (20 um span)  (bound 58 ps)
+   ===================================  ============  ============
+   clones                               4,331         3,123
+   gates                                4,962         3,754
+   gate area                            1,536.2 um2   1,164.8 um2
+   worst bound of TT clock slew         55.7 ps       57.8 ps
+   buffers of the repair after the tree 1,427        1,223
+   hold buffers                         6,676         6,249
+   design area at the repaired tree     72,696 um2    72,180 um2
+   setup WNS at the repaired tree       -63.2 ps      -36.1 ps
+   setup TNS at the repaired tree       -939.2 ps     -367.9 ps
+   hold WNS at the repaired tree (FF)   +9.4 ps       +3.5 ps
+   ===================================  ============  ============
+
+The halving at the median still leaves single-register clones where a
+port gate's registers have outliers (``g_weight[2]``: 22 clones, eight of
+one register), so the weight port enables are not yet short; the fewer
+gates do shorten the enable nets' pin lists and take 516 um2 off the
+repaired tree. The rule is the flow's default from the commit after run
+22; it has not been routed, and the setup miss of section 6 and the
+utilization item are open until a routed run shows them closed.
