@@ -120,6 +120,17 @@ resistances. Timed on its SPEF, the block differs from the models by up to
 11.7 ps in setup and hold and 18.0 ps in clock to output, and 132 of the
 214 setup arcs are over 5 ps at both corners.
 
+On run 22's views, the release run's (``make signoff`` of commit fc69e4f),
+the check gives the same picture: every LEF item passes, 582 arcs at each
+corner, setup and hold within 0.001 ps, SS clock to output within 4.564 ps,
+and the fast model's clock to output 6.305 ps short at ``pix_data[11]``
+(``pix_data[37]`` -5.979 ps, ``pix_data[41]`` -5.948 ps). The check fails
+there. Its cause is the output buffers' place: in run 21 they stood 49.4 um
+from their pins on average. From the commit after run 22 the detailed
+placement moves each output buffer next to its pin (flow/port_buffers.tcl;
+3.1 um on run 19's placement), so the port wire is left short; no routed
+run has it yet.
+
 2. Outline, pins and layers
 ===========================
 
@@ -170,24 +181,24 @@ stitched chains and their order are written to
 Clock arrival at the registers
 ------------------------------
 
-The sign-off command's timing of run 21's ECO database (its own extraction,
-mode func) gives these arrivals at the register clock pins; the port
+The sign-off command's timing of run 22's ECO database (the release run,
+commit fc69e4f; its own extraction, mode func) gives these arrivals at the register clock pins; the port
 budgets count from the reference register, the one nearest the mean. The
 clock ports are driven by the SDC's driving cell (BUFx2 on every input);
 the chip's clock latency up to the port adds to every figure. The macros'
 clock pins are not in the table.
 
-.. table:: Clock arrival at the register pins, run 21, ps
+.. table:: Clock arrival at the register pins, run 22, ps
 
    =========  ======  =========  ========  =====  ======  =========
    clock      corner  registers  earliest  mean   latest  reference
    =========  ======  =========  ========  =====  ======  =========
-   core_clk   SS      31,556     283.4     322.9  370.9   322.9
-   core_clk   TT      31,556     228.7     261.6  305.3   261.6
-   core_clk   FF      31,556     199.7     230.3  272.4   230.3
-   apb_pclk   SS      75         100.2     102.1  103.8   102.1
-   apb_pclk   TT      75         75.4      77.0   78.1    77.0
-   apb_pclk   FF      75         62.5      64.0   65.2    64.0
+   core_clk   SS      31,556     286.9     314.1  347.8   314.1
+   core_clk   TT      31,556     229.8     252.9  285.7   252.9
+   core_clk   FF      31,556     199.0     221.7  255.9   221.7
+   apb_pclk   SS      75         100.5     102.3  103.9   102.3
+   apb_pclk   TT      75         75.7      77.2   78.2    77.2
+   apb_pclk   FF      75         62.8      64.2   65.2    64.2
    =========  ======  =========  ========  =====  ======  =========
 
 The table is written by ``flow/clock_arrivals.py`` from the command's
@@ -248,7 +259,7 @@ handshake's round trip through two synchronizers in each direction
 =======
 
 Scan is full scan with 17 chains: chains 0 to 15 hold the ``core_clk``
-flops, 1,972 each in the latest stitch (run 21), and chain 16 holds the 69
+flops, 1,972 each in the stitch of run 22, and chain 16 holds the 69
 ``apb_pclk`` flops. Synchronizer stages are not scanned. ``scan_en`` high
 selects shift and drives every clock gate's test enable. The SDFH scan
 flop has only an inverted output, so a chain of odd length delivers the
