@@ -209,20 +209,23 @@ Power
 -----
 
 The sign-off command's power at TT, averaged over the workload bench run's
-sustained traffic (``[power]`` in ``signoff/yatton_idct.toml``), on run 21's
+sustained traffic (``[power]`` in ``signoff/yatton_idct.toml``), on run 22's
 ECO database. It is an estimate: the macros have typical views only, and
-their internal power is the larger part of the total.
+their internal power is the larger part of the total. The activity comes
+from a simulation without cell delays, so glitch power is left out. Run
+21, with 4,598 clock gates against run 22's 4,962, drew 115.10 mW (clock
+tree 30.88 mW).
 
-.. table:: Power by kind of cell, run 21, TT, mW
+.. table:: Power by kind of cell, run 22, TT, mW
 
    ==========  =======  ========  =========  =======  ======  =====
    kind        cells    internal  switching  leakage  total   share
    ==========  =======  ========  =========  =======  ======  =====
-   macros      19       54.22     0.12       2.449    56.79   49.3%
-   clock tree  6,690    16.61     14.01      0.264    30.88   26.8%
-   registers   31,631   11.50     0.79       0.090    12.38   10.8%
-   logic       171,223  5.52      9.43       0.109    15.06   13.1%
-   all                                                115.10
+   macros      19       54.22     0.12       2.449    56.79   48.7%
+   clock tree  7,170    17.39     14.81      0.280    32.47   27.8%
+   registers   31,631   11.46     0.79       0.090    12.34   10.6%
+   logic       170,146  5.51      9.43       0.107    15.04   12.9%
+   all                                                116.64
    ==========  =======  ========  =========  =======  ======  =====
 
 The clock tree is every buffer, inverter and clock gate on the trace from

@@ -289,3 +289,49 @@ gates do shorten the enable nets' pin lists and take 516 um2 off the
 repaired tree. The rule is the flow's default from the commit after run
 22; it has not been routed, and the setup miss of section 6 and the
 utilization item are open until a routed run shows them closed.
+
+8. Sign-off of run 22 and the whole target
+------------------------------------------
+
+The sign-off command (``signoff run ... -D flow=build/flow -j 12 --record``)
+started at the end of the GDS stage and took 7,705 s at a peak of 17.2 GB
+of its own; the project checks ran beside it (section 5). Its last line:
+
+::
+
+  SIGNOFF FAIL yatton_idct (not signed off): 23 passed; failed: ir, slack, clocks;
+  open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Sign-off checks of run 22 that did not pass
+
+   ==========  ==============================================================
+   Check       Finding
+   ==========  ==============================================================
+   slack       setup/func/SS -20.873 ps, 27 of 69,870 endpoints, 327.6 ps in
+               all, each the enable of a weight port gate clone (section 6);
+               hold +5.463 ps at FF, shift setup +546.9 ps
+   ir          drop/VDD 3.2207% (22.5 mV) at clock_tap_12 (345.276, 114.21):
+               two large clock drivers side by side at a row's west end
+               against macro P1, 5 instances over 3%; VSS 2.205%
+   clocks      all 16 items pass (TT clock slew 37.4 ps); the check fails on
+               the pending row left from run 21, now removed
+   electrical  slew/func/FF and slew/shift/FF: 0.3233 ns against 0.32 at 5
+               test enable pins of lane 1's gate clones; port buffers pass
+   ==========  ==============================================================
+
+Passing: size, structure, design, bench, coverage, equiv, mutants, rtl,
+lvs, grid, gatesim, parasitics, corners, macros, drc, placement,
+crossings, exceptions, constrained, sdc, power, routing and goals. Check
+times: mutants 1,041 s, rtl 1,306 s, lvs 2,250 s, gatesim 2,920 s, slack
+3,223 s, clocks 5,513 s, power 6,530 s, ir 7,083 s and routing 7,686 s
+(each from the command's start, with 12 jobs).
+
+The whole target (build/flow/logs/times.txt, last line)::
+
+  whole 18392 s, machine memory in use at most 48024 MB (7966 s in)
+
+5 h 07 min against the aim of 5 h, and 48.0 GB of memory in use at the
+detailed router against 40 GB. The flow takes 2 h 58 min and the sign-off
+command 2 h 08 min, bounded by its routing check (7,686 s from its start)
+and its drop analysis; the project checks (2,499 s) run inside the
+command's time. runs/signoff.csv is the command's record of this run.

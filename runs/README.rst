@@ -75,6 +75,8 @@ Cell area excludes the 19 macros (40,563 um2).
    21   19's placement, gate clones   detailed route  +0.2      0.0           +2.9      0         0       209,544     32,211
         by a 20 um span, no ICGx8DC   (9 passes),
                                       ECO, GDS
+   22   whole make signoff, clean     detailed route  -20.9     -0.3          +5.5      0         0       208,947     32,280
+        clone, gate fanout 20         and sign-off
    ===  ============================  ==============  ========  ============  ========  ========  ======  ==========  ===========
 
 Runs 07a and 07b are placement trials of RTL changes after the freeze
@@ -462,3 +464,13 @@ V1.S.2 markers are gone, and so are all 937 stacked ICGx8DC pairs of run
 at 110.0 ps. Sign-off passes slack (+0.635 ps at SS after the Vt swap ECO,
 hold +1.061 ps at FF), LVS and the RTL comparison; its electrical check
 found scan_in[5] without a port buffer, which the scan stitch now adds.
+
+Run 22 (runs/22_whole_run.rst) is the whole ``make signoff`` from a clean
+clone of commit fc69e4f, release 1.0, with clock gates cloned above 20
+registers. Its row gives the sign-off command's figures (setup at SS, its
+total in ns, hold at FF) and the ECO database's cell area. The TT clock
+slew is cleared (37.4 ps) and the scan input buffers pass, but setup
+misses by 20.9 ps at the enables of the weight port gate clones, the
+static drop on VDD reads 3.22% at one spot, and five test enable pins are
+3.3 ps over the FF slew limit. The whole target took 5 h 07 min with
+48.0 GB of memory in use at its peak.

@@ -11,54 +11,67 @@ frame enables restoration filters). It is one flat block, `yatton_idct`, with
 
 ![Floorplan](runs/layout_floorplan.png)
 
-Run 21's routed database (RTL of commit 05d504c, flow of commit 9ec5fcf),
-drawn by `make picture-floorplan`: the 19 memory macros by their names in
-the specification (thick edge: pins), standard cells by unit, M7 straps as
-hairlines. Data flows from the coefficient input at the west edge through
-the dequantizer and the lanes to the pixel store and converter in the east.
-The routed layers of run 20 are drawn in runs/layout_routed.png.
+Run 22's routed database, drawn by `make picture-floorplan`: the 19 memory
+macros by their names in the specification (thick edge: pins), standard
+cells by unit, M7 straps as hairlines. Data flows from the coefficient input
+at the west edge through the dequantizer and the lanes to the pixel store
+and converter in the east.
 
-The design is **not signed off**. The RTL passes its testbench, its coverage
-bars and the mutant check. Run 21 builds a new clock tree on run 19's
-placement, with clock gates cloned by a 20 um span and no ICGx8DC, and
-routes to no violation. Sign-off checks on run 21 pass slack in every mode
-at SS, TT and FF (setup +0.635 ps at SS, hold +1.061 ps at FF), LVS,
-routing, the static drop (VDD 2.617%, VSS 2.187%, estimates), the RTL
-comparison, corners, parasitics and size; DRC has no judged finding on
-its windows, and its stale pending row is removed. Open at run 21: the clock
-slew at TT (61.56 ps at 13 pins against 60 ps, from 133.06 ps at 74 pins on
-run 20), one scan input without a port buffer (electrical, mended in the
-scan stitch for the next run), utilization (61.6% against 60%), the clock
-tree limits of the project, and the fast timing model's clock-to-output
-(6.0 ps short at one pixel output). Each stands in signoff/pending with its
-figure; runs/21_clock_gates.rst holds the details.
+The design is **not signed off**. Release 1.0 is commit fc69e4f, whose
+whole `make signoff` (run 22, from a clean clone with an empty build
+folder) gives every figure below. The sign-off command ends SIGNOFF FAIL
+there: setup at SS misses by 20.9 ps at 27 endpoints, all enables of the
+weight stores' port gate clones; the static drop on VDD is 3.22% at one
+spot against 3%; and the clock gates' test enable pins exceed the FF slew
+limit by 3.3 ps at five pins. The project's own checks
+miss utilization (61.7% against 60%), the clock tree limits and the fast
+timing model's clock-to-output (6.3 ps against 5 ps). Every other sign-off
+check passes, the clock slew at TT among them (run 21 missed it). Each miss
+stands in signoff/pending with its figure and cause; runs/22_whole_run.rst
+holds the run and the changes made after it.
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | fc69e4f, tagged `v1.0` |
+| Run | 22: `make signoff SIGNOFF_RECORD=--record` on a clean clone, `THREADS` = 12, `SIGNOFF_JOBS` = 12 |
+| Verdict | SIGNOFF FAIL: 23 checks pass; slack, ir and clocks fail (clocks only on its stale pending row), electrical open; of the project checks, utilization, the clock tree limits and the view check fail |
+| Open | setup at SS (-20.873 ps), VDD drop 3.221%, FF slew at 5 clock gate SE pins (0.3233 ns against 0.32), utilization 61.7%, clock tree limits, fast model clock-to-output, the whole run's time and memory (below) |
+| After it | flow changes not yet routed: output buffers placed at their pins (the view check's cause), clock gate clones split by a slew bound (3,754 gates instead of 4,962; setup -36.1 ps instead of -63.2 ps at the repaired tree) |
+
+`signoff run --release` was not run, since the block is not signed off.
 
 ## Targets and results
 
-The table lists each target of the specification against the figure measured
-so far, with the run and commit that gave it. Run numbers refer to
-runs/README.rst. Figures before routing use estimated wire parasitics and are
-estimates; the macros have a typical view only, so every timing figure that
-crosses a macro is an estimate as well.
+Figures are from run 22 (commit fc69e4f) unless another run is named. The
+macros have a typical view only, so every timing and power figure that
+crosses a macro is an estimate.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | sign-off on run 21's ECO database: the slack check passes 36 of 36 items, setup +0.635 ps at SS in func (+534.9 ps in shift); flow's own report -30.7 ps before and +0.2 ps after the Vt swap ECO (443 cells). Run 20: +10.709 ps | `signoff run --only ...,slack,...` on run 21, runs/21_clock_gates.rst |
-| Hold at FF | slack >= 0 | sign-off on run 21's ECO database: every hold item passes in func and shift, worst +1.061 ps at FF; the ECO's hold step moved no cell (flow's report +2.9 ps). Run 20: +0.798 ps | run 21, as above |
-| Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench run `test=workload`, commit 15ffda5 |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 0.943 ns, setup slack >= 0 | FAIL: -20.873 ps at SS in func, 27 of 69,870 endpoints (327.6 ps in all), each the enable of a weight port gate clone; the flow's ECO reached -33.2 ps with every cell on those paths already SLVT; shift +546.9 ps | `slack` check, runs/22_whole_run.rst section 6 |
+| Hold at FF | slack >= 0 | PASS: +5.463 ps at FF in func and shift, every hold item | `slack` check |
+| Throughput, sustained workload | <= 4.0 cycles per pixel | 3.874 | bench `test=workload` |
 | Conformance of the fixed-point arithmetic | RGB max error 0.004, RMS 0.001 | 1.31e-3 max, 1.33e-4 RMS | `make tolerance` |
-| Cells | 180,000 (plan, corrected after the first synthesis at `LANES` = 4), 360,000 (sign-off bar) | PASS: 178,204 by the sign-off count (buffers and ties aside; the synthesis of commit f198a84, runs 18 to 20), 195,219 with buffers and ties; 206,526 placed cells in run 20 after the ECO; per unit in doc/specification.rst section 1 | `signoff run --only size` on run 20 (2 of 2 items) |
-| SLVT share | <= 25% of cells | 3.5% after the Vt swap ECO of run 21 (7,339 of 209,544 cells) | run 21, project floorplan check |
-| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7 by construction; signals and clock on M2 to M6 and no signal wire on M7 (runs 19 and 20); grid 23.5% of M6 and 27.5% of M7 tracks, M7 straps 0.608 um (commits b83b175, ad86875) | flow/derive_platform.py, project floorplan check on run 20's ECO database |
-| Global routing | no overflow | 0 (runs 19 to 21) | runs 19 to 21 |
-| Detailed routing | no violation | 0 in the router's own count after nine passes (83 min on 12 threads, peak 46.9 GB), no wire on M7; sign-off LVS passes (run 21); the routing check on run 20 passed every item | run 21, runs/21_clock_gates.rst |
-| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps, gated branch spread <= 30 ps, macros 20 to 60 ps ahead (project limits) | on run 21's extracted wires (gate clones by a 20 um span, no ICGx8DC): insertion 314.3 to 424.3 ps, skew 110.0 ps, branch means 315.5 to 424.2 ps; 16 of 19 macros in their window, W5 +8.8 ps, P0 -16.3 ps, T3 -19.4 ps. Run 20: 325.0 to 431.5 ps, 106.5 ps | run 21, flow/checks/check_clock_tree.py; runs/21_clock_gates.rst |
-| Testbench | every run passes, under 40 s together | 6 of 6 bench items pass; the two runs took 30.1 s and 29.9 s together in two bench checks alone, as `make test` runs them, beside three sign-off runs and a routing run (commit b304aab, tb/README.rst section 2); earlier, 73 s in a CI run of commit 9844789 that ran the bench beside seven other check jobs; CI keeps no output of a passing run, so its own figure is not known | `signoff run --only lock,design,bench` |
-| Gate-level simulation | every bench run on both netlists, four starts each | every run passes on the synthesized netlist and on run 15's final netlist; not run on run 18 | whole sign-off run on run 15, commit a8104ec |
-| Coverage | 90% of lines and branches | PASS, 8 of 8 items (99.86% lines, 99.87% branches) | `signoff run --only coverage`, commit 836e67a |
-| Mutants | bars of the sign-off command | PASS, 2 of 2 items (30 of 30 caught, 19 of 20 in control logic); the one survivor is argued unobservable in Yatton-IDCT testbench, section 4 | `signoff run --only mutants`, commit 836e67a |
-| Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | sign-off on run 21's ECO database: VDD 2.617% (18.3 mV at clkbuf_6_47__f_core_clk, (345.22, 107.19) um), VSS 2.187% (15.3 mV), both pass (run 20: 2.758% and 2.301%); estimates, the macros have typical views only | `signoff run --only ...,ir,...` on run 21, runs/21_clock_gates.rst, runs/grid_ir.rst |
-| Sign-off | SIGNOFF PASS | not signed off. Run 21, one `signoff run --only` over eleven checks on 12 cores: size, rtl, slack, corners, parasitics and LVS pass; drc has no judged marker on its windows (it failed only its stale pending row, now removed); clocks open on the clock slew at TT (61.562 ps at 13 pins against 60 ps), its other 14 items pass; electrical open on scan_in[5] without a port buffer; ir passes (VDD 2.617%, VSS 2.187%) and routing passes 7 of 7; the run took 7,442 s at 30.5 GB peak. The function checks passed in the CI run of commit 098983c (867 s). The last whole run (run 15) ended SIGNOFF FAIL | runs/21_clock_gates.rst, runs/README.rst |
+| Cells | 180,000 planned, 360,000 (sign-off bar) | PASS: 178,204 by the sign-off count (buffers and ties aside), 208,947 placed after the ECO; per unit in doc/specification.rst section 1 | `size` check |
+| SLVT share | <= 25% of cells | 3.7% (7,670 of 208,947) | project floorplan check |
+| Utilization | <= 60% of the core (project limit) | FAIL: 61.7% (59.3% at placement) | project floorplan check |
+| Layers | M1 to M7, grid <= 30% of M6 and M7 tracks | M1 to M7; signals and clock on M2 to M6, none on M7; grid 23.5% of M6 and 27.5% of M7 tracks | project floorplan check |
+| Global routing | no overflow | 0 | flow |
+| Detailed routing | no violation | 0 after nine passes (77 min on 12 threads, peak 47.2 GB); the routing check passes 7 of 7 items (0 opens, 0 shorts, 0 rule violations); LVS passes | flow, `routing` and `lvs` checks |
+| DRC | no violation | PASS (3 of 3 items on the deck's windows); 0 stacked ICGx8DC pairs on the whole die | `drc` check, project floorplan check |
+| Clocks | sign-off clock items | PASS on all 16 items, clock slew at TT among them (run 21: 61.56 ps at 13 pins against 60); the check fails only on its stale pending row, now removed | `clocks` check |
+| Electrical | sign-off items | OPEN: slew at FF 0.3233 ns against 0.32 at 5 test enable pins of lane 1's gate clones; port buffers now pass | `electrical` check |
+| Clock tree, core_clk | insertion <= 350 ps, skew <= 60 ps, gated branch spread <= 30 ps, macros 20 to 60 ps ahead (project limits) | FAIL on extracted wires: insertion 319.4 to 395.5 ps (mean 352.0), skew 76.1 ps, L1 +1.2 ps (18 macros within); run 21: skew 110.0 ps | project clock check, runs/22_whole_run.rst section 5 |
+| Hand-off views | LEF matches, models within 5 ps | FAIL: LEF items and setup and hold pass; fast model clock-to-output 6.305 ps short at pix_data[11] | `make view_check` |
+| Testbench | every run passes, under 40 s together | PASS, 6 of 6 items; the two runs took 30.1 s and 29.9 s together when run alone (commit b304aab, tb/README.rst section 2) | `bench` check |
+| Gate-level simulation | every bench run on both netlists | PASS, 4 of 4 items | `gatesim` check |
+| Coverage | 90% of lines and branches | PASS, 8 of 8 items | `coverage` check |
+| Mutants | bars of the sign-off command | PASS, 2 of 2 items | `mutants` check |
+| Static IR drop | <= 3% per net, sources on a 50 um lattice of M7 | FAIL: VDD 3.221% (22.5 mV at two clock drivers side by side at (345.2, 114.2) um, 5 instances over 3%), VSS 2.205% (run 21: 2.617% and 2.187%) (estimates) | `ir` check |
+| Power, TT, sustained workload | reported | 116.6 mW: macros 56.8, clock tree 32.5, registers 12.3, logic 15.0 (estimate) | `power` check, doc/integration.rst |
+| Whole run | under 5 h, peak memory under 40 GB | FAIL: 18,392 s (5 h 07 min: flow 2 h 58 min, then sign-off 7,705 s beside the project checks' 2,499 s), machine memory in use at most 48,024 MB (the detailed router, 47.2 GB) | build/flow/logs/times.txt, runs/22_whole_run.rst section 8 |
 
 ## Open items
 
