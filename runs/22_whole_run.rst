@@ -335,3 +335,14 @@ detailed router against 40 GB. The flow takes 2 h 58 min and the sign-off
 command 2 h 08 min, bounded by its routing check (7,686 s from its start)
 and its drop analysis; the project checks (2,499 s) run inside the
 command's time. runs/signoff.csv is the command's record of this run.
+
+The trial then went through global routing and its repair (4 threads):
+setup -19.1 ps, TNS -116.8 ps at the slow corner, hold +9.6 ps at the fast
+corner, design area 72,352 um2 (run 22 at the same stage: -16.5 ps,
+-178.3 ps, +3.5 ps, 72,843 um2). The worst endpoints are still the weight
+port gates' enables (``g_weight[1]`` clone 15, ``g_weight[2]`` clones 10
+and 9, all from ``u_dequantizer/weight_request_q``): the new rule takes
+491 um2 and a third of the setup TNS off at global routing, but it does
+not shorten those enables, whose registers stand along the weight
+macros' edges far from the dequantizer's logic. That miss needs its own
+fix (the enable's logic or the gates' place), not yet tried.

@@ -38,7 +38,7 @@ holds the run and the changes made after it.
 | Run | 22: `make signoff SIGNOFF_RECORD=--record` on a clean clone, `THREADS` = 12, `SIGNOFF_JOBS` = 12 |
 | Verdict | SIGNOFF FAIL: 23 checks pass; slack, ir and clocks fail (clocks only on its stale pending row), electrical open; of the project checks, utilization, the clock tree limits and the view check fail |
 | Open | setup at SS (-20.873 ps), VDD drop 3.221%, FF slew at 5 clock gate SE pins (0.3233 ns against 0.32), utilization 61.7%, clock tree limits, fast model clock-to-output, the whole run's time and memory (below) |
-| After it | flow changes not yet routed: output buffers placed at their pins (the view check's cause), clock gate clones split by a slew bound (3,754 gates instead of 4,962; setup -36.1 ps instead of -63.2 ps at the repaired tree) |
+| After it | flow changes not yet routed: output buffers placed at their pins (the view check's cause), clock gate clones split by a slew bound (3,754 gates instead of 4,962; 491 um2 less at global routing, where the weight port enables still miss setup by 19.1 ps) |
 
 `signoff run --release` was not run, since the block is not signed off.
 
