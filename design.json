@@ -61,7 +61,8 @@
     "seconds": 200,
     "plusargs": [
       "+test=registers",
-      "+test=workload"
+      "+test=workload",
+      "+test=shift_entry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,7 +27,7 @@ import weight_map  # noqa: E402
 import yatton_model as model  # noqa: E402
 
 CASES = ("workload", "strategies", "stalls", "frames", "held_header", "errors", "after_reset",
-         "short_reset", "registers")
+         "short_reset", "shift_entry", "registers")
 
 OP_WRITE, OP_READ, OP_WRITE_ERROR, OP_READ_ERROR = 0x01, 0x02, 0x03, 0x04
 OP_READ_IGNORE, OP_POLL_IDLE, OP_WAIT_PIXELS, OP_HOLD_READY = 0x05, 0x06, 0x07, 0x08
@@ -611,6 +611,23 @@ def case_after_reset(values):
     return case
 
 
+def case_shift_entry(values):
+    """DCT8 and DCT8X16 varblocks in two frames, sent back to back, that are
+    in flight when shift mode is entered, and sent again after the resets."""
+    generator = numpy.random.default_rng(107)
+    codes = [model.DCT8, model.DCT8X16]
+    case = CaseBuilder("shift_entry")
+    case.load_weights(tables_of(codes), values)
+    case.poll_idle()
+    tag = 0
+    for frame in range(2):
+        case.frame(False)
+        for index in range(3):
+            case.block(make_block(generator, codes[(frame + index) % 2], tag))
+            tag += 1
+    return case
+
+
 def case_short_reset(values):
     """Bypass DCT8 blocks for a two-cycle core reset with the output stalled.
     The reset leaves pixel 3 of the first block in the output with pixel 4
@@ -728,6 +745,7 @@ BUILDERS = {
     "errors": case_errors,
     "after_reset": case_after_reset,
     "short_reset": case_short_reset,
+    "shift_entry": case_shift_entry,
     "registers": case_registers,
 }
 
@@ -894,6 +912,7 @@ CASE_TEXT = {
     "errors": "aborts, one without input credit, strategies out of scope, reserved beats, weight access, parity",
     "after_reset": "short mix with its own weight load, sent after a reset",
     "short_reset": "bypass DCT8 blocks, the first with a ramp in B, for a two-cycle reset",
+    "shift_entry": "DCT8 and DCT8X16 in two frames with their own weight load, in flight when shift is entered",
     "registers": "register reset values, patterns, errors, weight access",
 }
 

@@ -624,6 +624,7 @@ module yatton_idct_tb;
   int  sink_epoch    = 0;
   int  sink_next     = 0;
   bit  sink_silent   = 1'b0;
+  bit  sink_off      = 1'b0;  // shift mode: the ports carry no pixels
   int  ready_mode    = READY_HIGH;
   int  ready_rate    = 256;
 
@@ -645,7 +646,7 @@ module yatton_idct_tb;
 
   always @(posedge core_clk) begin : pixel_sink
     logic [63:0] expected;
-    bit          ready_next;
+    bit          ready_next, live;
 
     if (sink_seen_epoch != sink_epoch) begin
       sink_seen_epoch = sink_epoch;
@@ -655,8 +656,10 @@ module yatton_idct_tb;
       hold_slot       = 0;
     end
 
+    live = core_rst_n && !sink_off;
+
     // pixel held until taken
-    if (core_rst_n && sink_prev_run && reset_edges == 0 && sink_prev_valid && !sink_prev_taken) begin
+    if (live && sink_prev_run && reset_edges == 0 && sink_prev_valid && !sink_prev_taken) begin
       if (!pix_valid)
         fail($sformatf("pix_valid fell before pixel %0d was taken", pixels_received));
       else if (pix_data !== sink_prev_data || pix_last !== sink_prev_last)
@@ -664,13 +667,13 @@ module yatton_idct_tb;
                        pixels_received, sink_prev_data, sink_prev_last, pix_data, pix_last));
     end
 
-    if (core_rst_n && sink_prev_run && !pix_valid && pix_last !== 1'b0)
+    if (live && sink_prev_run && !pix_valid && pix_last !== 1'b0)
       fail($sformatf("pix_last is %b while pix_valid is low", pix_last));
 
-    if (core_rst_n && pix_valid && sink_silent)
+    if (live && pix_valid && sink_silent)
       fail($sformatf("pix_valid high where no pixel can exist: data %012h last %0b", pix_data, pix_last));
 
-    if (core_rst_n && pix_valid && pix_ready) begin
+    if (live && pix_valid && pix_ready) begin
       if (pixels_received >= sink_expected)
         fail($sformatf("pixel %0d delivered, only %0d expected: data %012h last %0b",
                        pixels_received, sink_expected, pix_data, pix_last));
@@ -697,7 +700,7 @@ module yatton_idct_tb;
     sink_prev_taken = pix_valid && pix_ready;
     sink_prev_data  = pix_data;
     sink_prev_last  = pix_last;
-    sink_prev_run   = core_rst_n;
+    sink_prev_run   = live;
 
     // ready pattern
     pix_random = xorshift(pix_random);
@@ -1938,6 +1941,92 @@ module yatton_idct_tb;
   // Main sequence
   // ---------------------------------------------------------------------------
 
+  // ---------------------------------------------------------------------------
+  // Test: shift_entry
+  // ---------------------------------------------------------------------------
+
+  // Shift mode entered from traffic (section 7.4): scan_en rises with
+  // varblocks in flight, both clocks run at 10 ns for 600 core cycles with
+  // scan_in random and pix_ready high in 70% of the cycles, and scan_en
+  // falls. Both resets then return the tile to func: the weights are loaded
+  // again, since the macros' enables followed arbitrary register states, and
+  // the case is sent again and checked. The RTL's assertions stay on
+  // throughout. Each entry point is counted in core cycles from the first
+  // beat taken; +shift_at=N runs one entry at N alone.
+  localparam int SHIFT_CYCLES = 600;
+  localparam int SHIFT_ENTRIES [4] = '{300, 700, 1100, 1900};
+
+  logic [31:0] scan_random = 32'h5CA7_0001;
+
+  always @(posedge core_clk) begin : scan_driver
+    if (scan_en) begin
+      scan_random = xorshift(scan_random);
+      scan_in <= scan_random[16:0];
+    end
+  end
+
+  task automatic shift_entry_at(input int entry);
+    real saved_high, saved_low;
+
+    // weights unknown to the run, so that the case loads them
+    weight_model.delete();
+    weight_keys.delete();
+    ready_mode = READY_HIGH;
+    coef_mode  = COEF_FULL;
+    hold_beats = 0;
+    restart_sink(pixel_count);
+    start_stream(1'b0, NO_LIMIT, first_trigger());
+    run_program();
+    while (beats_accepted == 0) @(posedge core_clk);
+    while (cycle < first_accept_cycle + longint'(entry)) @(posedge core_clk);
+    if (pixels_received >= sink_expected)
+      fail($sformatf("shift entry at %0d: no varblock left in flight", entry));
+    $display("NOTE shift entry at cycle %0d after the first beat: %0d of %0d beats taken, %0d of %0d pixels out",
+             entry, beats_accepted, beat_count, pixels_received, sink_expected);
+
+    // shift, with the stream still offering beats
+    sink_off = 1'b1;
+    #(core_period * 0.3);
+    scan_en    = 1'b1;
+    saved_high = core_high;
+    saved_low  = core_low;
+    core_high  = apb_half;
+    core_low   = apb_half;
+    ready_mode = READY_RATE;
+    ready_rate = 179;
+    repeat (SHIFT_CYCLES) @(posedge core_clk);
+
+    // back to func through both resets
+    #(apb_half * 0.4);
+    scan_en     = 1'b0;
+    core_high   = saved_high;
+    core_low    = saved_low;
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (40) @(posedge core_clk);
+    #(core_period * 0.31) apb_presetn = 1'b1;
+    repeat (12) @(posedge core_clk);
+    #(core_period * 0.31) core_rst_n = 1'b1;
+    stop_stream();
+    sink_off = 1'b0;
+    model_weight_address = '0;
+    model_weight_data0   = '0;
+    await_core_answer($sformatf("after shift entry at %0d", entry));
+
+    // the case again, on weights loaded again
+    weight_model.delete();
+    weight_keys.delete();
+    run_case(READY_RANDOM, COEF_FULL);
+    check_clean_end();
+  endtask
+
+  task automatic test_shift_entry();
+    int entry;
+    load_case("shift_entry");
+    if ($value$plusargs("shift_at=%d", entry)) shift_entry_at(entry);
+    else foreach (SHIFT_ENTRIES[index]) shift_entry_at(SHIFT_ENTRIES[index]);
+  endtask
+
   // Every test that needs weights follows the workload in its run, so that
   // the 33 tables go over APB once. Frames comes last because its commits
   // leave other settings in both copies.
@@ -1972,6 +2061,7 @@ module yatton_idct_tb;
       "core_reset":   test_core_reset();
       "apb_reset":    test_apb_reset();
       "registers":    test_registers();
+      "shift_entry":  test_shift_entry();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
