@@ -29,7 +29,7 @@ STAMP = @$(PYTHON) flow/stamp.py
 # Each stage appends its time and its peak resident memory to times.txt
 MEASURE = $(PYTHON) flow/measure.py
 
-.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed picture-floorplan selftest view-selftest env clean-flow FORCE
+.PHONY: all platform synth floorplan tapcell pdn scan place report congestion checks ci ci-checks picture picture-routed picture-floorplan compare-netlist selftest view-selftest env clean-flow FORCE
 all: report checks
 
 # =============================================================================
@@ -124,6 +124,20 @@ $(REPORTS)/synth_units.txt: $(NETLIST) flow/report_synth.py
 	@mkdir -p $(REPORTS)
 	$(PYTHON) flow/report_synth.py $(SYNTH_DIR)/stat.json $(TOP) > $@
 	cat $@
+
+# The synthesized netlist's flat connections against another netlist's
+# (REFERENCE=netlist), as the floorplan stage links them: the same list means
+# the same database. Fails on any difference.
+COMPARE := $(BUILD)/compare
+compare-netlist: $(NETLIST) $(PLATFORM)/checked flow/netlist_connections.tcl
+	@test -f "$(REFERENCE)" || { echo "compare-netlist: REFERENCE=netlist names no file"; exit 1; }
+	@mkdir -p $(COMPARE)
+	NETLIST=$(REFERENCE) OUTPUT=$(COMPARE)/reference.txt $(OPENROAD) -no_init -no_splash -exit flow/netlist_connections.tcl
+	NETLIST=$(NETLIST) OUTPUT=$(COMPARE)/netlist.txt $(OPENROAD) -no_init -no_splash -exit flow/netlist_connections.tcl
+	@if ! diff $(COMPARE)/reference.txt $(COMPARE)/netlist.txt > $(COMPARE)/difference.txt; then \
+	  head -n 20 $(COMPARE)/difference.txt; echo "compare-netlist: the flat connections differ"; exit 1; fi
+	@echo "compare-netlist: the same flat connections, $$(wc -l < $(COMPARE)/netlist.txt) lines" \
+	  "(sha256 $$(sha256sum < $(COMPARE)/netlist.txt | cut -c1-16))"
 
 # =============================================================================
 # Physical flow through placement

@@ -275,7 +275,9 @@ flop has only an inverted output, so a chain of odd length delivers the
 complement of its input; each chain's length and inversion are written with
 the stitched database (``build/flow/scan/chains.txt``), and the order of its
 flops, first to last, in ``chain_order.txt``. Shift is timed at 10 ns on
-both clocks (``shift.sdc``).
+both clocks (``shift.sdc``). Shift leaves the weight store undefined: after
+it, assert both resets and load the weights again (specification, section
+7.4).
 
 7. Two tiles on a chip
 ======================

@@ -910,6 +910,13 @@ In ``func`` both clocks run at their periods and ``scan_en`` is low. In
 run slower than its rated period, with the ``core_clk`` period at most the
 ``apb_pclk`` period.
 
+The tile promises no function in ``shift``: every clock gate is open, every
+register takes its input, and the macros' enables follow whatever state the
+registers hold, so weight words may be overwritten. The RTL's assertions
+check functional invariants and are evaluated with ``scan_en`` low only.
+After ``shift``, both resets (``core_rst_n`` and ``apb_presetn``) return the
+tile to ``func``, and the weights are then loaded again.
+
 7.5 Scan and clock gating
 -------------------------
 

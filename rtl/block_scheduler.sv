@@ -7,6 +7,7 @@ module block_scheduler
   import engine_pkg::*;
 (
   input  logic           clk,
+  input  logic           scan_en,     // read by the assertions alone
   input  logic           core_reset,
 
   output logic [1:0]     half_free,
@@ -475,12 +476,14 @@ module block_scheduler
   assign engine_idle = !busy[0] && !busy[1] && !reserved[1] && !pixel_busy[0] && !pixel_busy[1]
                        && job_count == 2'd0 && unit_idle;
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(job_push && job_count == 2'd2));
-      assert (!(job_pop && job_handed == 2'd0));
-      assert (!(channel_open && !half_free[channel_open_slot] && job_reuse == 2'b00));
-      assert (!(channel_open && channel_open_wide && !half_free[1] && job_reuse == 2'b00));
+      assert (scan_en || !(job_push && job_count == 2'd2));
+      assert (scan_en || !(job_pop && job_handed == 2'd0));
+      assert (scan_en || !(channel_open && !half_free[channel_open_slot] && job_reuse == 2'b00));
+      assert (scan_en || !(channel_open && channel_open_wide && !half_free[1] && job_reuse == 2'b00));
     end
   end
 

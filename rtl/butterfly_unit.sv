@@ -1137,14 +1137,16 @@ module butterfly_unit
   // Checks
   // ===========================================================================
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(drain_load && drain_active && drain_step != 2'd3));
-      assert (!store_collision);
-      assert (!(boundary && ((tag[1].valid && tag[1].write_back) || (tag[2].valid && tag[2].write_back)
-                             || (tag[3].valid && tag[3].write_back))));
-      assert (!(take_group && (return_valid[0] != '0 || return_valid[1] != '0
-                               || return_valid[2] != '0 || return_valid[3] != '0)));
+      assert (scan_en || !(drain_load && drain_active && drain_step != 2'd3));
+      assert (scan_en || !store_collision);
+      assert (scan_en || !(boundary && ((tag[1].valid && tag[1].write_back) || (tag[2].valid && tag[2].write_back)
+                                        || (tag[3].valid && tag[3].write_back))));
+      assert (scan_en || !(take_group && (return_valid[0] != '0 || return_valid[1] != '0
+                                          || return_valid[2] != '0 || return_valid[3] != '0)));
     end
   end
 

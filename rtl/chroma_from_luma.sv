@@ -334,20 +334,22 @@ module chroma_from_luma
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
       // the block descriptor is held, not carried, so blocks must not overlap
       if (dq_valid && dq_kind == TOKEN_BLOCK) begin
         for (int stage = 1; stage < LATENCY; stage++) begin
-          assert (!stage_block[stage]);
+          assert (scan_en || !stage_block[stage]);
         end
       end
       for (int i = 0; i < MACROS; i++) begin
-        assert (!chip_enable[i]
-                || (stage_valid[1] && stage_kind[1] == TOKEN_PAIR && macro_a == 2'(i)
-                    && (write_enable[i] ? stage_position[1].channel == CHANNEL_Y
-                                          && stage_position[1].col[1]
-                                        : correct_a[0] | correct_a[1])));
+        assert (scan_en || !chip_enable[i]
+                           || (stage_valid[1] && stage_kind[1] == TOKEN_PAIR && macro_a == 2'(i)
+                               && (write_enable[i] ? stage_position[1].channel == CHANNEL_Y
+                                                     && stage_position[1].col[1]
+                                                   : correct_a[0] | correct_a[1])));
       end
     end
   end

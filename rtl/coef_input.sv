@@ -6,6 +6,7 @@ module coef_input
   import yatton_idct_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,     // read by the assertions alone
   input  logic        core_reset,
 
   input  logic        coef_valid,
@@ -507,14 +508,16 @@ module coef_input
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(accept && head_full && spare_full && !pop));
-      assert (credits <= 5'(CREDITS));
-      assert (!(credits == 5'(CREDITS) && credit_return));
-      assert (!(in_flight[0] == '1 && open_block && !frame_copy_q));
-      assert (!(in_flight[1] == '1 && open_block && frame_copy_q));
-      assert (!(block_done && in_flight[block_done_copy] == '0));
+      assert (scan_en || !(accept && head_full && spare_full && !pop));
+      assert (scan_en || (credits <= 5'(CREDITS)));
+      assert (scan_en || !(credits == 5'(CREDITS) && credit_return));
+      assert (scan_en || !(in_flight[0] == '1 && open_block && !frame_copy_q));
+      assert (scan_en || !(in_flight[1] == '1 && open_block && frame_copy_q));
+      assert (scan_en || !(block_done && in_flight[block_done_copy] == '0));
     end
   end
 

@@ -691,22 +691,24 @@ module dequantizer
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
       // the block descriptor is held, not carried, so blocks must not overlap
       if (token_valid && token_kind == TOKEN_BLOCK) begin
         for (int stage = 1; stage < LATENCY; stage++) begin
-          assert (!stage_block[stage]);
+          assert (scan_en || !stage_block[stage]);
         end
       end
-      assert (!(weight_start && (need_a[0] || need_a[1] || pipeline_busy)));
-      assert (!(weight_pending[1] && (need_a[0] || need_a[1])));
-      assert (!(need_a[0] && need_a[1] && source_a[0] == source_a[1]
-                && address_a[0] != address_a[1]));
+      assert (scan_en || !(weight_start && (need_a[0] || need_a[1] || pipeline_busy)));
+      assert (scan_en || !(weight_pending[1] && (need_a[0] || need_a[1])));
+      assert (scan_en || !(need_a[0] && need_a[1] && source_a[0] == source_a[1]
+                           && address_a[0] != address_a[1]));
       for (int i = 0; i < MACROS; i++) begin
-        assert (!chip_enable[i] || write_enable[i] || weight_pending[2]
-                || (stage_pair[2] && ((!stage_position[2].llf[0] && source_b[0] == 3'(i))
-                                   || (!stage_position[2].llf[1] && source_b[1] == 3'(i)))));
+        assert (scan_en || !chip_enable[i] || write_enable[i] || weight_pending[2]
+                           || (stage_pair[2] && ((!stage_position[2].llf[0] && source_b[0] == 3'(i))
+                                              || (!stage_position[2].llf[1] && source_b[1] == 3'(i)))));
       end
     end
   end

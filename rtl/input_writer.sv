@@ -676,9 +676,11 @@ module input_writer
   assign abort_request           = take_abort;
   assign abort_pixel_half        = pixel_half;
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(store && stored == COUNT_BITS'(DEPTH)));
+      assert (scan_en || !(store && stored == COUNT_BITS'(DEPTH)));
     end
   end
 

@@ -114,9 +114,11 @@ module pixel_store (
 
     assign read_word[i] = captured;
 
+    // The assertions hold in func only (scan_en low): in shift every clock gate is
+    // open and every register takes its input (specification section 7.4).
     always_ff @(posedge clk) begin
       if (!reset) begin
-        assert (chip_enable == (write_enable | read_pending));
+        assert (scan_en || (chip_enable == (write_enable | read_pending)));
       end
     end
   end
@@ -128,9 +130,11 @@ module pixel_store (
   assign pixel_read_y = read_half[2] ? read_word[2] : read_word[0];
   assign pixel_read_x = read_half[2] ? read_word[3] : read_word[1];
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(pixel_write_valid && pixel_read_request && pixel_write_macro[1] == pixel_read_half));
+      assert (scan_en || !(pixel_write_valid && pixel_read_request && pixel_write_macro[1] == pixel_read_half));
     end
   end
 

@@ -318,10 +318,12 @@ module transpose_store
       end
     end
 
+    // The assertions hold in func only (scan_en low): in shift every clock gate is
+    // open and every register takes its input (specification section 7.4).
     always_ff @(posedge clk) begin
       if (!bank_reset) begin
-        assert (chip_enable == granted);
-        assert (!chip_enable || (access_q == ACCESS_STORE || access_q == ACCESS_WRITER) == write_enable);
+        assert (scan_en || (chip_enable == granted));
+        assert (scan_en || !chip_enable || (access_q == ACCESS_STORE || access_q == ACCESS_WRITER) == write_enable);
       end
     end
   end

@@ -707,12 +707,14 @@ module xyb_converter
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The assertions hold in func only (scan_en low): in shift every clock gate is
+  // open and every register takes its input (specification section 7.4).
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(arrival && entry_valid[write_entry]));
-      assert (reserved != 2'd3);
-      assert (!(job_accept && ((|stage_valid) || (|entry_valid) || (|flight_valid))));
-      assert (pixel_read_request == (converter_read_request & converter_read_grant));
+      assert (scan_en || !(arrival && entry_valid[write_entry]));
+      assert (scan_en || (reserved != 2'd3));
+      assert (scan_en || !(job_accept && ((|stage_valid) || (|entry_valid) || (|flight_valid))));
+      assert (scan_en || (pixel_read_request == (converter_read_request & converter_read_grant)));
     end
   end
 

@@ -175,6 +175,7 @@ module yatton_idct
 
   coef_input u_coef_input (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .core_reset      (core_reset),
     .coef_valid      (coef_valid),
     .coef_ready      (coef_ready),
@@ -281,6 +282,7 @@ module yatton_idct
 
   block_scheduler u_block_scheduler (
     .clk                     (core_clk),
+    .scan_en                 (scan_en),
     .core_reset              (core_reset),
     .half_free               (half_free),
     .pixel_half_free         (pixel_half_free),

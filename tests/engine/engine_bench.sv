@@ -75,7 +75,7 @@ module engine_bench;
   logic [127:0]     pixel_write_data;
 
   transpose_store u_transpose_store (.scan_en(1'b0), .core_reset(reset), .*);
-  block_scheduler u_block_scheduler (.core_reset(reset), .*);
+  block_scheduler u_block_scheduler (.scan_en(1'b0), .core_reset(reset), .*);
   butterfly_unit  u_butterfly_unit  (.scan_en(1'b0), .core_reset(reset), .*);
 
   // ===========================================================================

@@ -58,7 +58,7 @@ module frontend_tb;
   block_t       cfl_block;
   sample_pair_t cfl_pair;
 
-  coef_input u_coef_input (.core_reset(reset), .*);
+  coef_input u_coef_input (.scan_en(1'b0), .core_reset(reset), .*);
 
   dequantizer u_dequantizer (
     .clk, .core_reset (reset), .scan_en (1'b0),
