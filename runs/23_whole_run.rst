@@ -254,10 +254,132 @@ comparable with run 22's.
 7. What stays open
 ------------------
 
-- The command's verdict on one run: the stale slack, electrical and ir
-  rows are removed and the crossings entry is mended, but no sign-off run
-  has judged run 23's database with both in one go.
+- A whole ``make signoff`` that gives SIGNOFF PASS: the command passes on
+  run 23's database (section 8), but not inside one whole run with the
+  project checks.
 - Utilization 60.3% against the project's 60% and the clock tree limits.
 - Conformance of DCT32X32, DCT64X32, DCT32X64 and DCT64X64 on smooth
   content (doc/specification.rst, section 3.6).
 - The router's memory and the whole run's time.
+
+8. Commit b7fac73: the RTL's assertions in func only
+----------------------------------------------------
+
+The design's assertions were guarded by each unit's reset alone, so an RTL
+simulation that entered ``shift`` with varblocks in flight stopped on an
+assertion: in ``shift`` every clock gate is open and every register takes
+its input, and the invariants that the assertions check need not hold
+(specification, section 7.4). Commit b482d6d adds the bench run
+``+test=shift_entry`` (tb/README.rst, section 1), which enters ``shift`` at
+four points of DCT8 and DCT8X16 traffic, resets both domains and checks the
+traffic again. On that commit's RTL (the RTL of 1139280) the ``bench``
+check fails::
+
+  FAIL  bench        6 of 7 items passed, 88 s
+          fail run/test=shift_entry: %Error: xyb_converter.sv:714: Assertion failed in
+          yatton_idct_tb.dut.u_xyb_converter: 'assert' failed.
+
+at the entry 700 core cycles after the first beat (346 of 872 beats taken,
+64 of 576 pixels out), 293,485 ns into the run. Commit b7fac73 makes every
+assertion of the nine units that have them read ``scan_en || ...`` inside
+the unit's reset guard; coef_input and block_scheduler take ``scan_en`` as
+an input that only the assertions read. The ``bench`` check then passes 7
+of 7 items.
+
+.. table:: Synthesis of commit b7fac73 against run 23's netlist
+
+   ==================================  ==================================================================
+   Comparison                          Result
+   ==================================  ==================================================================
+   text of the two netlists            22 lines of ``diff`` differ, all in the port lists of
+                                       block_scheduler and coef_input (``scan_en`` added, declared,
+                                       and connected at the two instances); every cell and every
+                                       other net is the same
+   flat connections                    the same: ``make compare-netlist
+   (``make compare-netlist``)          REFERENCE=...`` with run 23's netlist writes 1,048,619 lines
+                                       for each (194,963 instances), SHA-256 eb89f81b0344eb07...
+   the comparison on a damaged copy    fails: one pin of ``u_block_scheduler/_2041_`` moved from
+                                       ``rows_written[10]`` to ``rows_written[11]`` is the one line
+                                       of its difference
+   ==================================  ==================================================================
+
+The floorplan stage links the netlist flat (``link_design`` without
+``-hier``), so the same flat connections give the same database, and run
+23's layout is the layout of commit b7fac73. No new layout was made and no
+ECO was needed. A first form of the change, which wrapped each assertion
+block in ``if (!reset && !scan_en)``, changed the mapping of all nine units
+(xyb_converter 39,883 cells to 39,721, butterfly_unit 18,956 to 18,937, and
+so on); why Yosys maps differently with ``scan_en`` in the reset guard of
+an otherwise empty block was not traced. Written into each assertion, the
+guard leaves the synthesized netlist as it was, apart from the two ports.
+
+The project's four-state check (``scripts/four_state_sim.py``) passes on the
+mended netlist (760 core cycles checked after reset). The unit benches
+that instantiate coef_input and block_scheduler pass: the front-end bench
+(seed 1, three paces) and the engine bench (seed 1, 16 blocks).
+
+The sign-off command then judged run 23's database with commit b7fac73:
+a clean clone of b7fac73 whose build folder held the synthesized netlist of
+b7fac73 and, linked, run 23's ECO database and GDS (``signoff run
+signoff/yatton_idct.toml -j 12 --record``), beside short bench and
+four-state runs on up to three cores and, in its last 20 minutes, a run of
+the CI command. The command's inputs show
+run 23's files unchanged (eco.odb SHA-256 4b3d1604..., eco.gds
+44b1f1dd...). The whole command took 8,339 s, with at most 30,018 MB of
+machine memory in use.
+
+.. table:: Sign-off of run 23's database with commit b7fac73, as the checks ended
+
+   ===========  ========  =================================================================
+   Check        Time (s)  Result
+   ===========  ========  =================================================================
+   size         70        pass, 2 of 2: 194,944 cells
+   structure    102       pass, 7 of 7
+   design       118       pass, 14 of 14
+   bench        151       pass, 7 of 7: registers 2.1 s, shift_entry 3.8 s, workload
+                          33.0 s of run time beside the other checks
+   coverage     265       pass, 8 of 8
+   equiv        274       pass, 6 of 6
+   mutants      992       pass, 2 of 2: 29 of 30 caught over all modules, 19 of 20 in
+                          control logic; survivors 19 and 103 (tb/README.rst, section 4)
+   rtl          1,389     pass, 7 of 7
+   crossings    2,008     pass, 6 of 6
+   grid         2,443     pass, 7 of 7
+   lvs          2,548     pass, 7 of 7
+   electrical   3,093     pass, 13 of 13: worst slew 0.3047 ns at SS (limit 0.32)
+   parasitics   3,102     pass, 3 of 3
+   slack        3,114     pass, 36 of 36: setup +6.529 ps at SS in func, hold +3.318 ps
+   corners      3,118     pass, 11 of 11
+   placement    3,118     pass, 4 of 4
+   gatesim      3,192     pass, 6 of 6: the three bench runs on the synthesized and the
+                          final netlists
+   drc          3,382     pass, 3 of 3 on the deck's 250 windows
+   exceptions   4,926     pass, 3 of 3
+   clocks       4,927     pass, 16 of 16
+   constrained  4,927     pass, 19 of 19
+   sdc          4,928     pass, 21 of 21
+   macros       5,434     pass, 11 of 11
+   routing      6,584     pass, 7 of 7
+   power        7,896     pass, 4 of 4: 149.3 mW at TT (estimate)
+   ir           8,318     pass, 2 of 2: VDD 2.654% at clock_tap_11, VSS 2.072% (estimates)
+   goals        0         pass, 2 of 2
+   ===========  ========  =================================================================
+
+The command's last line::
+
+  SIGNOFF PASS yatton_idct: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults, record
+
+Its 17 recorded figures equal those of run 23 in runs/signoff.csv, so the
+file is unchanged. This is the first run of the command to pass on this
+block; it judged a database that run 23 made, not a database made in the
+same ``make signoff``, and the project's own checks were not part of it. Of
+those, the four-state check was run again on the new netlist (above); the
+others read only the layout, which is unchanged, and stand as run 23 left
+them (section 4): utilization and the clock tree fail.
+
+The bench check alone on an idle machine (``signoff run --only
+lock,design,bench``, commit 4c85a51, the bench of b7fac73) took 31.0 s for
+the three runs: registers 1.1 s, shift_entry 2.3 s, workload 27.6 s. The CI
+command (``.ci/run`` with an empty HOME, ``THREADS`` = 6, ``SIGNOFF_JOBS`` =
+6) passed on a clean clone of 4c85a51 in 17 min 21 s.

@@ -265,6 +265,10 @@ and 06c_routing.rst for the last three).
                                                        1,171 s; only the pending row fails (commit
                                                        ``f198a84``; record "Synthesized netlist against
                                                        the RTL")
+   ``signoff run ... -j 12 --record`` on run 23's      SIGNOFF PASS, 27 checks, 8,339 s, at most 30,018 MB in
+   database with the netlist of commit ``b7fac73``     use; the first pass of the command on this block
+   (the RTL's assertions in func only; the same flat   (23_whole_run.rst, section 8); the project checks were
+   connections as run 23's netlist)                    not part of it
    ==================================================  ======================================================
 
 3. History of the runs
